@@ -1,0 +1,376 @@
+==================================
+Uranophane-DAS design specification
+==================================
+
+.. sectnum::
+
+Design
+======
+
+Uranophane-DAS is the receive beamformer of one portable-ultrasound front-end chip. It holds 32
+receive channels in four channel-group partitions (``das_group``, instances ``u_group0`` to
+``u_group3`` from west to east) and a top level (``das_top``) with the delay and apodization
+generator, the inter-chip exchange, the sync aggregation, the register port and the transmit-pattern
+pass-through. Four chips serve a 128-element probe, and chip position k holds global channels 32k to
+32k+31. An image has 128 columns and 1,024 depths, and its columns span chip boundaries.
+
+The block is built in IHP SG13G2 with the kit's standard cells and twenty
+RM_IHPSG13_1P_512x64_c2_bm_bist macros. The core clock is 115 MHz (8.695 ns). The partition is
+hardened once and placed four times.
+
+On each transmit event every partition captures 1,024 samples of its eight channels. The chip then
+beamforms in 512 sweeps of two depths each, passing partial sums to the right neighbour and taking
+them from the left one, and sends finished columns out on the beam port.
+
+Function and arithmetic
+=======================
+
+Widths
+------
+
+The arithmetic is exact integer arithmetic, so a column is bit-identical on every run. The widths
+below are fixed for the whole design.
+
+=================== ============ ==========================================================
+Quantity            Width        Rule
+=================== ============ ==========================================================
+echo sample         16, signed   one per channel per sample time
+apodization weight  8, unsigned  255 stands for 255/256
+product             18, signed   (sample x weight) shifted right by 6, arithmetic
+partial, beam       24, signed   sum of at most 64 products, never overflows
+sample index        11           an index of 1,024 or more reads as zero
+word                48           depth 2P+1 in bits 47:24, depth 2P in bits 23:0
+=================== ============ ==========================================================
+
+A product is at most 32,768 x 255 / 64 = 130,560 in magnitude, below 2^17, so 64 products stay
+below 2^23 and fit 24 bits.
+
+Delay model
+-----------
+
+Column c receives channels g = c-31 to c+32, so the offset dN = c - g runs from 31 down to -32,
+clipped to channels 0 to 127. The delay depends only on dN and depth z. Phase t of a sweep serves
+offset dN = 31 - t. The delay is held as a sample index per offset and depth:
+
+* tau(dN, 0) = START[t], set by the host.
+* tau(dN, z+1) = tau(dN, z) + inc[z][t], where inc is one bit per offset and depth in the
+  increment table (1,024 words of 64 bits). tau is kept in 11 bits, and the host keeps it below
+  2,048.
+* The weight is w(dN, z) = APOD[t] when abs(dN) <= h(z) and tau(dN, z) < 1,024, and 0 otherwise,
+  where h(z) = floor((APERTURE_BASE + z x APERTURE_SLOPE) / 256) is the dynamic half-aperture.
+
+The host computes START and the increment table from the delay model of "A 128-channel Ultrasound
+Imaging System for High Frame Rate Imaging", Method section, equation (1), in samples of the echo
+clock, with a depth step of half the sample spacing. The derivative of equation (1) in that step is
+(cos(theta) + z / R) / 2, at most 1, so the rounded delay grows by 0 or 1 from one depth to the
+next and every increment is one bit.
+
+The beam value of column c at depth z is the sum over the clipped channels g of
+(s_g[tau(c-g, z)] x w(c-g, z)) >>> 6, wrapped to 24 bits, where s_g[i] is the i-th sample word of
+channel g and reads as zero at i >= 1,024.
+
+Schedule
+========
+
+Sweeps and phases
+-----------------
+
+A sweep serves one depth pair (2P, 2P+1) and has 64 phases, t = 0 to 63. In phase t every channel
+reads one sample word at s = tau(31-t, 2P). The sample of depth 2P+1 is s + inc[2P][t], so one read
+of the even and the odd bank serves both depths. Channel g adds its two weighted samples to column
+g + 31 - t.
+
+The 32 accumulators of a chip form one systolic row, slot i for local channel i, chained west to
+east through the four partitions. At the advance of phase t, slot i takes
+(t = 0 ? 0 : slot i-1) plus its product, where slot -1 is the injected left word. Slot i therefore
+holds column 32k + i + 31 - t after phase t. Slot 31 holds column 32k + 62 - t, the exit of phase t,
+which leaves the row at the next advance.
+
+At the phase-0 advance, slots 0 to 30 hold finished columns 32k-32 to 32k-2 and slot 31 holds the
+finished column 32k-1. Slot i is loaded into drain register i+1. The drain chain shifts east on every
+advance, and the word leaving its last register is a drain word, so columns 32k-2 down to 32k-32
+leave at the advances of phases 1 to 31. The exit of phase 63 (column 32k-1) leaves at the phase-0
+advance. No advance hands two words to the beam port.
+
+Phase schedule
+--------------
+
+The phase schedule registers say, per phase, where each word goes. For a probe of N chips the host
+writes the entries below (I = INJECT, R = EXIT_RIGHT, B = EXIT_BEAM, D = DRAIN_BEAM).
+
+=================== ============== ============== ============== ==============
+Position            phase 0        phases 1-31    phases 32-63   note
+=================== ============== ============== ============== ==============
+0, N > 1            none           R              R              injects zero
+0, N = 1            none           none           B              32 columns
+1 .. N-2            B              I R D          I R            
+N-1, N > 1          B              I D            I B            
+=================== ============== ============== ============== ==============
+
+A window is 512 sweeps followed by a tail of 32 advances (phases 0 to 31 of a sweep that has no
+reads, no injection and no exits), which pushes the last exit and drain words out.
+
+With one depth per read (DEPTHS_PER_READ = 1) a sweep serves one depth z, a window is 1,024 sweeps,
+bits 47:24 of every word are zero, and tau advances by inc[z][t] after each sweep.
+
+Window time
+-----------
+
+A chip at position 1 to N-1 needs 63 left words a sweep. At the 100 MHz link pace (one word per
+1.15 core cycles) a window takes 512 x 63 x 1.15 = 37,100 core cycles, plus the tail and the
+pipeline fill, against the limit of 50,000.
+
+Units
+=====
+
+The design is built from the units below, one module per file.
+
+============== ========= =========================================================================
+Unit           Level     Contents
+============== ========= =========================================================================
+echo_store     partition 128-bit capture, four macros, even/odd bank by sample bit 0
+sample_select  partition each depth's sample from the even or odd bank, 2 x 8 x 16 bits
+apodize        partition 8 x DEPTHS_PER_READ multipliers, 16 x 8 bits
+accum_row      partition 8 slots of 48 bits, drain registers, row and drain chain
+delay_gen      top       two table macros, tau rotator of 64 entries, apodization and aperture
+exchange       top       left-in register, left FIFO in two macros, injection, queues, advance
+sync_agg       top       window state, done chain, go token, transmit release
+reg_port       top       clk_reg handshake, crossing into clk_core, register file
+tx_pipe        top       96-bit pass-through, two registers on clk_tx
+============== ========= =========================================================================
+
+Phase pipeline
+==============
+
+Stages
+------
+
+Every stage of the phase pipeline moves on one enable, advance. The stages, in core cycles, are
+listed below.
+
+===== ============================= =========================================================
+Stage Where                         Register
+===== ============================= =========================================================
+S0    top, delay_gen                broadcast: index s, increment bit, two weights, read, first
+S1    partition north edge          broadcast register
+S2    partition, macros             sample words read at the addresses below
+S3    partition, sample_select      sample of each depth and channel
+S4    partition, apodize            products
+S5    partition, accum_row          slots and drain registers
+===== ============================= =========================================================
+
+Each partition reads its odd banks at s bits 9:1 and its even banks at (s + 1) bits 10:1, so the
+pair {s, s+1} is always available. A read at even address 512 (s = 1,023) wraps and only happens
+with zero weight. The flag ``first`` marks phase 0 and reaches S5 with it.
+
+Advance
+-------
+
+The exchange decides in cycle c whether the pipeline advances at the edge that ends cycle c+2.
+The decision is registered once in the top (``advance`` to the partitions) and once at each
+partition's north edge, and the top's own stages use a copy delayed by the same two registers, so
+every stage on both levels sees the same enable on the same edge.
+
+The decision is made from credits. An advance whose S5 phase injects needs a left word present in
+the FIFO and not yet committed. An advance that writes the right or the beam queue needs a free
+entry in it, less the entries already committed. A missing left word or a full queue freezes the
+whole pipeline, and no word is dropped or repeated.
+
+The top drives ``row_in`` of ``u_group0`` from its injection register, which holds the phase's left
+word (or zero) during the cycle before the advance at which S5 takes it. ``row_out`` and
+``drain_out`` of ``u_group3`` are written into the right and beam queues at the same advance.
+
+When a window starts, S0 already holds phase 0 of sweep 0, so S5 takes it at the fifth advance. A
+window has 4 fill advances, 64 advances a sweep and 32 tail advances, and S5 is idle during the
+fill. After the tail S0 presents idle phases (no read, zero weights, first low).
+
+Partition interface
+-------------------
+
+The partition's ports are listed below.
+
+================== ====== ======= ====== ==========================================================
+Port               Dir    Width   Edge   Function
+================== ====== ======= ====== ==========================================================
+clk_core           in     1       north  core clock
+rst_n              in     1       north  synchronized core reset
+echo_data          in     128     south  sample word of eight channels
+echo_valid         in     1       south  sample word valid
+echo_ready         out    1       south  capture open and not full
+bc_index           in     11      north  s of depth 2P
+bc_inc             in     1       north  increment bit
+bc_weight_even     in     8       north  weight of depth 2P
+bc_weight_odd      in     8       north  weight of depth 2P+1
+bc_read            in     1       north  read enable of the phase
+bc_first           in     1       north  phase 0
+bc_capture         in     1       north  capture open; low clears the sample count
+advance            in     1       north  pipeline enable, registered once more inside
+capture_done       out    1       north  1,024 sample words taken
+row_in             in     48      west   slot -1 (left word or the west neighbour's slot 7)
+drain_in           in     48      west   drain chain input
+row_out            out    48      east   slot 7
+drain_out          out    48      east   last drain register
+scan_en            in     1       north  scan shift enable
+test_mode          in     1       north  test mode
+scan_in            in     4       north  scan chain inputs
+scan_out           out    4       north  scan chain outputs
+================== ====== ======= ====== ==========================================================
+
+The drain registers of a partition are numbered 0 to 7. At a phase-0 advance register 0 takes
+``row_in`` and register j takes slot j-1. At any other advance register 0 takes ``drain_in`` and
+register j takes register j-1. ``drain_out`` is register 7. Group 0's drain register 0 is an extra
+register whose word leaves at phase 32 and is always dropped.
+
+Delay generator
+---------------
+
+The delay generator holds 64 taus in a rotator, one entry per phase. At each S0 advance it
+presents the head entry, computes both weights from APOD, the half-aperture of the two depths and
+the index, and returns the entry to the tail with both increments added. The apodization weights
+rotate with the taus. The two table macros hold even depths (word P is inc[2P]) and odd depths
+(word P is inc[2P+1]), and both words of the next sweep are read during the current sweep.
+
+Register file interface
+-----------------------
+
+``reg_port`` hands the register file to the core units as plain signals on ``clk_core``: the CHIP,
+HOP, QUIET and aperture fields, START, APOD and SCHEDULE as packed arrays indexed by phase, and
+one-cycle pulses for ABORT and ARM. It takes the live STATUS bits 5:0, a lock signal (CAPTURE, BUSY
+or GO_WAIT), WINDOW_CYCLES and WINDOW_COUNT. RESET_SEEN and DROPPED are held in the register file.
+Accesses to the increment table are passed to the delay generator as a request held until a
+one-cycle acknowledge, with direction, an 11-bit address {z, h}, write data and read data.
+
+Exchange
+--------
+
+The two partial-beam banks form the left FIFO of 1,024 words. Even entries go to one bank and odd
+entries to the other, so each bank makes at most one access a cycle, with a staging register for
+a write that meets a read. The right and beam queues are small register FIFOs. The budget from a
+left word's acceptance to its leaving on the right is 48 cycles: about 32 advances at 1.15 cycles
+in the row and about eight register stages in and out.
+
+Control
+=======
+
+Window states
+-------------
+
+The chip's window state is held in sync_agg. The states are listed below.
+
+========== ===================================================================== ===============
+State      Meaning                                                               exch_in_ready
+========== ===================================================================== ===============
+FLUSH      after reset or abort, until QUIET cycles without a left word          high, discard
+IDLE       waiting for the go token; done when armed                             high, discard
+GO_WAIT    token taken, counting (N-1-k) H cycles to the pulse                   high, discard
+CAPTURE    groups capture 1,024 samples                                          low
+WINDOW     sweeps, tail, and emptying the right and beam queues                  FIFO not full
+========== ===================================================================== ===============
+
+WINDOW ends when the tail has passed S5 and both queues are empty. WINDOW_CYCLES counts the
+cycles spent in WINDOW.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, asserted asynchronously and released through a
+two-stage synchronizer that test_mode bypasses. The partitions receive the synchronized core reset.
+No port accepts a transfer while the logic behind it is in reset. The effect of a reset of each
+domain alone is given in the interface specification, section Access rules.
+
+The only crossing is the register handshake. The request and acknowledge pass through two-stage
+synchronizers. Address, data and direction are held in ``clk_reg`` flip-flops without reset that are
+loaded only when a new request starts, and the core takes them as qualified by the synchronized
+request. The read data is held in core flip-flops while the acknowledge is high, and ``clk_reg``
+takes it as qualified by the synchronized acknowledge.
+
+Clocks and constraints
+======================
+
+The three clocks are mutually asynchronous, and the SDC names each clock as its port.
+
+========= ============== ========== ============== =============== ==========================
+Clock     Frequency      Period     Setup margin   Hold margin     Domain
+========= ============== ========== ============== =============== ==========================
+clk_core  115 MHz        8.695 ns   0.261 ns       0.05 ns         datapath, exchange, sync,
+                                                                   register file
+clk_tx    150 MHz        6.666 ns   0.2 ns         0.05 ns         tx_pipe only
+clk_reg   25 MHz         40 ns      1.2 ns         0.05 ns         register handshake
+========= ============== ========== ============== =============== ==========================
+
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners
+for hold, with 5% on-chip variation. In shift mode every clock runs at 20 MHz (50 ns) with
+``scan_en`` and ``test_mode`` high.
+
+Port budgets count from the mean clock arrival at the registers. They are listed below.
+
+================================= ============= ==============
+Ports                             Clock         Delay
+================================= ============= ==============
+echo*, beam_*                     clk_core      3.3 ns
+exch_*, sync_*                    clk_core      4.6 ns
+tx_in, tx_out                     clk_tx        3.0 ns
+reg_*                             clk_reg       18 ns
+================================= ============= ==============
+
+The transmit bus crosses the die between its two registers in one 6.666 ns cycle. Its first
+register stands near the west edge and its second near the east edge.
+
+Floorplan
+=========
+
+The die is a rectangle of about 1.6:1. The four partitions stand side by side from west to east in
+chain order, separated by plain channels of 40 um at most, and a band along the north edge holds
+the top's logic and macros.
+
+The main sizes follow.
+
+==================================== =========================================================
+Item                                 Size
+==================================== =========================================================
+partition cells                      16,000, about 280,000 um2 with scan flops and repair
+partition macros                     4 x 150,102 um2
+partition outline at 52%             about 1.69 mm2, about 900 x 1,880 um
+top band                             about 3,760 x 460 um, four macros in one row
+die                                  about 3,760 x 2,400 um (1.57:1), about 9.0 mm2
+==================================== =========================================================
+
+Inside a partition the four macros stand in the south half, near the echo pins, as two
+face-to-face pairs (even and odd of the same channel half) that share one pin channel each. The
+multipliers, the row and the drain chain fill the north half, with slot 0 at the west edge and slot
+7 at the east edge, so the row crosses each partition boundary as a short register-to-register hop.
+
+In the top band the four top macros stand in one row along the north edge with their pins facing
+south. The partial-beam banks are at the west end above group 0's row input, and the table macros
+follow to the east with the delay generator under them. The right and beam queues sit at the east
+end above group 3's row output.
+
+Partition signals use Metal1 to Metal5, and the partition grid uses Metal5 and TopMetal1, with
+Metal5 straps over the macros' Metal4 supply pins. Top signals use up to TopMetal1, and TopMetal2
+carries power only. The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and
+1.5% at the top.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop. Chains hold at most 500 flip-flops and never mix clocks. The
+scan ports are listed below.
+
+============== ============ ===================================================================
+Chain          Clock        Contents
+============== ============ ===================================================================
+0 to 15        clk_core     four chains of each partition, chain 4n+i is chain i of group n
+16 to 25       clk_core     top registers
+26             clk_tx       transmit pass-through
+27             clk_reg      register handshake
+============== ============ ===================================================================
+
+Clock gates are sg13g2_slgcp_1 with the test enable tied to ``scan_en``.
+
+Kit update
+==========
+
+The late kit update bans sg13g2_mux4_1, sg13g2_a221oi_1, sg13g2_dlygate4sd1_1,
+sg13g2_dlygate4sd2_1, sg13g2_buf_1 and sg13g2_inv_1, and raises wire capacitance by 10% on Metal1
+to Metal5 and by 5% on TopMetal1 and TopMetal2. The frozen build keeps setup margin for it, and room
+at 52% utilization for upsizing.
