@@ -1,6 +1,6 @@
-===========================
+============================
 Uranophane-DAS design review
-===========================
+============================
 
 .. sectnum::
 
@@ -30,9 +30,9 @@ R2   tau = 7, increment 1: depth 2P+1 needs sample  serious  Odd banks read at s
 R3   After sweep 511 the drain chain of chip 1      serious  A 32-advance drain tail with reads, injection    bench ``test=workload`` and
      holds columns 0 to 31 and no sweep 512 pushes           and exits off; done follows it                   ``test=backtoback``
      them out, so done never rises
-R4   Chip 1 ends capture 20 cycles after chip 0;    serious  ``exch_in_ready`` low from go until the window  bench ``test=late``
-     17 words queue in its FIFO and every left               starts; the 48-cycle limit applies with no
-     word waits about 62 cycles                              back-pressure
+R4   Chip 1 ends capture 20 cycles after chip 0;    serious  ``exch_in_ready`` low from go until the          bench ``test=late``
+     17 words queue in its FIFO and every left               window starts; the 48-cycle limit applies with
+     word waits about 62 cycles                              no back-pressure
 R5   Chip 3, phase 31: the drain chain hands over   serious  Phase-63 exit to the beam port; drains load one  bench ``test=pos3``
      column 64 while slot 31 exits column 127                slot east and leave at phases 1 to 31
 R6   Core reset of chip 1 in sweep 200: chip 0      serious  Discard between windows; ABORT empties the       bench ``test=abort``

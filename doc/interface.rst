@@ -1,6 +1,6 @@
-=====================================
+======================================
 Uranophane-DAS interface specification
-=====================================
+======================================
 
 .. sectnum::
 
@@ -102,8 +102,10 @@ The left FIFO holds 1,024 words (16 sweeps), so back-pressure on one chip reache
 only after that many words.
 
 The pad links between chips are outside the block. Their latency from one chip's ``exch_out``
-transfer to the next chip's ``exch_in_valid`` is at most 32 core cycles, and the QUIET register must
-be set to at least that figure (reset value 64).
+transfer to the next chip's ``exch_in_valid`` is at most 32 core cycles. The QUIET register must be
+set to at least that figure and to at least (N-1)(H+1)+1, the time a go token launched on a stale
+done chain can take to reach the last chip (reset value 64, which covers HOP up to 20 with four
+chips).
 
 Echo capture
 ============
@@ -133,10 +135,12 @@ chip ignores ``sync_done_in``.
 Go
 --
 
-The chip at position 0 launches a go token, a one-cycle pulse on ``sync_go_out``, on the first
-cycle in which ``sync_tx_req``, its own done and (for N > 1) the registered ``sync_done_in`` are all
-high. Chip k > 0 registers ``sync_go_in`` and launches ``sync_go_out`` on the next cycle, so a
-direct wire gives a hop of two core cycles. The launch of chip k is L_k = L_0 + k H, where H is
+The chip at position 0 launches a go token, a one-cycle pulse on ``sync_go_out``, once
+``sync_tx_req``, its own done and (for N > 1) the registered ``sync_done_in`` have all been high for
+(N-1) H + 1 consecutive cycles. The wait lets a done chain that still shows a chip from before an
+abort settle, since a done passes each hop in at most H cycles. Chip k > 0 registers
+``sync_go_in`` and launches ``sync_go_out`` on the next cycle, so a direct wire gives a hop of two
+core cycles. The launch of chip k is L_k = L_0 + k H, where H is
 the hop latency (register HOP) that includes every external stage between the chips.
 
 Chip k pulses ``sync_tx_go`` for one cycle at L_k + (N-1-k) H, so every chip of the probe fires in
@@ -151,7 +155,9 @@ The register port is a four-phase request/acknowledge handshake on ``clk_reg``. 
 ``reg_req`` and waits for ``reg_ack`` to fall before the next request. The address, data and
 direction are taken on the cycle after the rising ``reg_req`` is seen and held inside, so they may
 change once ``reg_ack`` is high. ``reg_rdata`` holds the read value while ``reg_ack`` is high, and
-is zero after a write. An access takes about four ``clk_reg`` cycles.
+is zero after a write. An access takes five to six ``clk_reg`` cycles from the rising ``reg_req``
+to the rising ``reg_ack``, and up to fifteen when the core is busy with a table read or has just
+left reset.
 
 Registers
 =========
@@ -195,7 +201,7 @@ Bit   Name         Meaning
 1     ARMED        Set by CONTROL.ARM, cleared by core reset and by ABORT
 2     CAPTURE      Echo capture in progress
 3     BUSY         Window in progress, including the drain tail and the queues
-4     FLUSHING     Discarding after an abort or core reset, waiting for the quiet time
+4     FLUSHING     Discarding after a window, an abort or a core reset, until the quiet time
 5     GO_WAIT      Go token taken, waiting to fire
 8     RESET_SEEN   Set by a core reset; write 1 to clear
 9     DROPPED      A configuration write was dropped during capture or a window; write 1 to clear
@@ -231,6 +237,8 @@ Where two requests can meet on one register or resource, the outcome is fixed as
   values it started with. Writes during FLUSHING and when idle take effect.
 * A read of INC during a window waits for a cycle in which the delay generator does not read the
   table, at most two core cycles, and returns the stored value.
+* The end of a window has the effect of an abort on the exchange input: the chip enters FLUSHING
+  and is done again only after QUIET cycles without a left word.
 * CONTROL.ABORT stops a capture, a window, or a go that has not fired, empties the left FIFO, the
   queues, the row and the drain chain, clears ARMED, and enters FLUSHING. FLUSHING ends, and the
   chip is idle, once QUIET core cycles have passed since both the abort and the last word seen on

@@ -1,6 +1,6 @@
-==================================
+===================================
 Uranophane-DAS design specification
-==================================
+===================================
 
 .. sectnum::
 
@@ -260,15 +260,17 @@ The chip's window state is held in sync_agg. The states are listed below.
 ========== ===================================================================== ===============
 State      Meaning                                                               exch_in_ready
 ========== ===================================================================== ===============
-FLUSH      after reset or abort, until QUIET cycles without a left word          high, discard
+FLUSH      after a window, reset or abort, for QUIET cycles without a left word  high, discard
 IDLE       waiting for the go token; done when armed                             high, discard
 GO_WAIT    token taken, counting (N-1-k) H cycles to the pulse                   high, discard
 CAPTURE    groups capture 1,024 samples                                          low
 WINDOW     sweeps, tail, and emptying the right and beam queues                  FIFO not full
 ========== ===================================================================== ===============
 
-WINDOW ends when the tail has passed S5 and both queues are empty. WINDOW_CYCLES counts the
-cycles spent in WINDOW.
+WINDOW ends when the tail has passed S5 and both queues are empty, and the chip then enters FLUSH,
+so done rises only after QUIET cycles without a left word. A right word that the chip sent last
+can still be in the pad link, and the neighbour must not take it into its next window.
+WINDOW_CYCLES counts the cycles spent in WINDOW.
 
 Resets
 ------

@@ -16,6 +16,16 @@ package das_pkg;
   localparam int DEPTHS          = 1024;
   localparam int SWEEPS          = DEPTHS / DEPTHS_PER_READ;
   localparam int TAIL_PHASES     = 32;
+  localparam int PHASES          = OFFSETS;
+  localparam int SWEEP_W         = 10;
+
+  // Phase pipeline and exchange
+  localparam int FILL_ADVANCES   = 4;
+  localparam int FLUSH_ADVANCES  = FILL_ADVANCES + SLOTS;
+  localparam int HEAD_WORDS      = 4;
+  localparam int QUEUE_WORDS     = 8;
+  localparam int QUEUE_CAPACITY  = QUEUE_WORDS + 1;
+  localparam int APERTURE_W      = 26;
 
   // Word widths
   localparam int SAMPLE_W        = 16;
@@ -32,6 +42,8 @@ package das_pkg;
   localparam int MEM_ADDR_W      = 9;
   localparam int MEM_DATA_W      = 64;
   localparam int FIFO_WORDS      = 2 * MEM_WORDS;
+  localparam int HALF_CHANNELS   = MEM_DATA_W / SAMPLE_W;
+  localparam int HALVES          = CHANNELS / HALF_CHANNELS;
 
   // Scan chains
   localparam int GROUP_CHAINS    = 4;

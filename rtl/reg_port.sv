@@ -49,4 +49,86 @@ module reg_port
   input  logic [31:0]                   table_rdata
 );
 
+  logic                  request;
+  logic                  request_sync;
+  logic                  hold_write;
+  logic [REG_ADDR_W-1:0] hold_addr;
+  logic [REG_DATA_W-1:0] hold_wdata;
+  logic                  core_ack;
+  logic                  core_ack_sync;
+  logic                  ack_sync_rst_n;
+  logic [REG_DATA_W-1:0] core_rdata;
+
+  // Host handshake
+  reg_handshake u_handshake (
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .request       (request),
+    .hold_write    (hold_write),
+    .hold_addr     (hold_addr),
+    .hold_wdata    (hold_wdata),
+    .core_ack_sync (core_ack_sync),
+    .core_rdata    (core_rdata)
+  );
+
+  // Request into clk_core
+  sync_2ff u_request_sync (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .async_in (request),
+    .sync_out (request_sync)
+  );
+
+  // Acknowledge into clk_reg
+  // A core reset clears this synchronizer at once, so the handshake never
+  // takes an acknowledge that the reset has already withdrawn. Its inputs are
+  // low when the core reset is released, so the release changes no state.
+  assign ack_sync_rst_n = rst_reg_n & rst_core_n;
+
+  sync_2ff u_ack_sync (
+    .clk      (clk_reg),
+    .rst_n    (ack_sync_rst_n),
+    .async_in (core_ack),
+    .sync_out (core_ack_sync)
+  );
+
+  // Register file
+  reg_file u_file (
+    .clk_core           (clk_core),
+    .rst_core_n         (rst_core_n),
+    .request_sync       (request_sync),
+    .hold_write         (hold_write),
+    .hold_addr          (hold_addr),
+    .hold_wdata         (hold_wdata),
+    .core_ack           (core_ack),
+    .core_rdata         (core_rdata),
+    .cfg_chip_count     (cfg_chip_count),
+    .cfg_chip_position  (cfg_chip_position),
+    .cfg_hop            (cfg_hop),
+    .cfg_quiet          (cfg_quiet),
+    .cfg_aperture_base  (cfg_aperture_base),
+    .cfg_aperture_slope (cfg_aperture_slope),
+    .cfg_start          (cfg_start),
+    .cfg_apod           (cfg_apod),
+    .cfg_schedule       (cfg_schedule),
+    .cmd_abort          (cmd_abort),
+    .cmd_arm            (cmd_arm),
+    .status_live        (status_live),
+    .config_locked      (config_locked),
+    .window_cycles      (window_cycles),
+    .window_count       (window_count),
+    .table_req          (table_req),
+    .table_write        (table_write),
+    .table_addr         (table_addr),
+    .table_wdata        (table_wdata),
+    .table_ack          (table_ack),
+    .table_rdata        (table_rdata)
+  );
+
 endmodule

@@ -9,4 +9,17 @@ module tx_pipe (
   output logic [95:0] tx_out
 );
 
+  logic [95:0] tx_stage;
+
+  // Two stages, west register then east register
+  always_ff @(posedge clk_tx or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_stage <= '0;
+      tx_out   <= '0;
+    end else begin
+      tx_stage <= tx_in;
+      tx_out   <= tx_stage;
+    end
+  end
+
 endmodule

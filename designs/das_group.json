@@ -1,0 +1,69 @@
+{
+  "top": "das_group",
+  "files": [
+    "rtl/das_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/group_broadcast.sv",
+    "rtl/echo_store.sv",
+    "rtl/sample_select.sv",
+    "rtl/apodize.sv",
+    "rtl/accum_row.sv",
+    "rtl/das_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "das_tb",
+    "instance": "dut.u_group0",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/reg_handshake.sv",
+      "rtl/reg_file.sv",
+      "rtl/reg_port.sv",
+      "rtl/sync_agg.sv",
+      "rtl/delay_gen.sv",
+      "rtl/word_queue.sv",
+      "rtl/exchange_fifo.sv",
+      "rtl/exchange.sv",
+      "rtl/tx_pipe.sv",
+      "rtl/das_top.sv",
+      "tb/das_tb_pkg.sv",
+      "tb/echo_source.sv",
+      "tb/link_source.sv",
+      "tb/stream_sink.sv",
+      "tb/das_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=oddinc",
+      "+test=backtoback",
+      "+test=late +seed=2",
+      "+test=pos0",
+      "+test=pos3",
+      "+test=abort",
+      "+test=sync",
+      "+test=resets",
+      "+test=single"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/das_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/das_group/config.mk",
+    "sdc": ["constraints/das_group_func.sdc"]
+  },
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
