@@ -145,7 +145,7 @@ the hop latency (register HOP) that includes every external stage between the ch
 
 Chip k pulses ``sync_tx_go`` for one cycle at L_k + (N-1-k) H, so every chip of the probe fires in
 the same core cycle L_0 + (N-1) H. Done falls at the launch of the token, and the chip starts its
-capture with the pulse. Only tokens that arrive while the chip is idle and armed are taken.
+capture with the pulse. A chip takes and forwards a token only while it is idle and armed.
 
 Register port
 =============

@@ -286,7 +286,10 @@ Decisions
 
 The specification left the facts below open, and the models use the following choices.
 
-* Every chip forwards a token on the cycle after it registers it, whether it takes it or not.
+* Every chip forwards a token on the cycle after it registers it, whether it takes it or not. The
+  hardware forwards a token only while it is idle and armed, so every firing that the hardware can
+  make is also one of the model's, and the firing checks hold for it too. Deadlock freedom was
+  not checked for the hardware's rule separately.
 * ``sync_done_out`` is a register loaded with done and (last or ``sync_done_in``), and position 0
   registers ``sync_done_in`` once more before the launch decision.
 * A left word is present for the left credit from the edge that loads the left-in register. It is

@@ -245,7 +245,12 @@ Exchange
 
 The two partial-beam banks form the left FIFO of 1,024 words. Even entries go to one bank and odd
 entries to the other, so each bank makes at most one access a cycle, with a staging register for
-a write that meets a read. The right and beam queues are small register FIFOs. The budget from a
+a write that meets a read. Four head registers feed the injection register. A word that arrives
+while the banks hold no older word goes from the left-in register straight into a free head
+register, so an empty FIFO adds no macro write and read to a word's path. Every other word is
+written to its bank and read back into the head registers in order. A left word counts for the
+credit from the edge that loads the left-in register. The right and beam queues hold eight words
+each plus their output register. The budget from a
 left word's acceptance to its leaving on the right is 48 cycles: about 32 advances at 1.15 cycles
 in the row and about eight register stages in and out.
 

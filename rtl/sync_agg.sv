@@ -62,8 +62,13 @@ module sync_agg
   logic         single_chip;
   logic [2:0]   position;
   logic [1:0]   hops;
+  logic [7:0]   hop;
   logic [9:0]   go_delay;
   logic [9:0]   go_count;
+  logic [9:0]   hold_limit;
+  logic [9:0]   hold_count;
+  logic         hold_ready;
+  logic         hold_met;
   logic [11:0]  quiet_count;
   logic         quiet_met;
   logic         launch;
@@ -80,14 +85,16 @@ module sync_agg
   assign last_chip   = position + 3'd1 >= cfg_chip_count;
 
   // Go delay, hops to the last chip times the hop latency. The product is
-  // registered, as the configuration holds still while it is used.
+  // registered, as the configuration holds still while it is used. A HOP below
+  // the two cycles of a direct wire counts as 2.
   assign hops = last_chip ? 2'd0 : 2'(cfg_chip_count - 3'd1 - position);
+  assign hop  = (cfg_hop[7:1] == 7'd0) ? 8'd2 : cfg_hop;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       go_delay <= '0;
     end else begin
-      go_delay <= (hops[0] ? 10'(cfg_hop) : 10'd0) + (hops[1] ? {1'b0, cfg_hop, 1'b0} : 10'd0);
+      go_delay <= (hops[0] ? 10'(hop) : 10'd0) + (hops[1] ? {1'b0, hop, 1'b0} : 10'd0);
     end
   end
 
@@ -98,9 +105,10 @@ module sync_agg
   assign done      = (state == WIN_IDLE) & armed;
   assign quiet_met = quiet_count >= cfg_quiet;
 
-  // Chip 0 launches the token once every chip is done. Later chips take a token
-  // only while they are done themselves.
-  assign launch = done & (first_chip ? (sync_tx_req & (single_chip | done_in_seen)) : go_in_seen);
+  // Chip 0 launches the token once every chip is done. Later chips take and
+  // forward a token only while they are done themselves.
+  assign launch = first_chip ? (sync_tx_req & done & (single_chip | (done_in_seen & hold_met)))
+                             : (done & go_in_seen);
   assign fire   = (launch & (go_delay == '0)) | ((state == WIN_GO_WAIT) & (go_count == 10'd1));
 
   always_comb begin
@@ -130,7 +138,7 @@ module sync_agg
       end
       WIN_WINDOW: begin
         if (window_end) begin
-          state_next = WIN_IDLE;
+          state_next = WIN_FLUSH;
         end
       end
     endcase
@@ -160,14 +168,40 @@ module sync_agg
     end
   end
 
-  // Quiet time since the abort and the last left word
+  // Quiet time since the abort or window end and the last left word
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= '0;
-    end else if (cmd_abort || word_seen) begin
+    end else if (cmd_abort || word_seen || state != WIN_FLUSH) begin
       quiet_count <= '0;
-    end else if (state == WIN_FLUSH && !(&quiet_count)) begin
+    end else if (!(&quiet_count)) begin
       quiet_count <= quiet_count + 12'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Launch hold
+  // ==========================================================================
+
+  // Chip 0 launches only after its request, its done and the registered done
+  // chain have been high for (N-1) H + 1 cycles in a row, because the done chain
+  // can still show a chip from before its abort. The compare is registered one
+  // cycle ahead, so the sync ports do not reach it.
+  assign hold_ready = sync_tx_req & done & done_in_seen;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_limit <= '0;
+      hold_count <= '0;
+      hold_met   <= 1'b0;
+    end else begin
+      hold_limit <= go_delay - 10'd1;
+      if (!hold_ready) begin
+        hold_count <= '0;
+      end else if (!(&hold_count)) begin
+        hold_count <= hold_count + 10'd1;
+      end
+      hold_met <= hold_ready & (hold_count >= hold_limit);
     end
   end
 
