@@ -330,16 +330,22 @@ The die is a rectangle of about 1.6:1. The four partitions stand side by side fr
 chain order, separated by plain channels of 40 um at most, and a band along the north edge holds
 the top's logic and macros.
 
-The main sizes follow.
+The main sizes are derived below. The partition outline was widened from the first estimate of
+900 um to 940.8 um, because about 300 nets (the 256 sample bits with address and control) pass the
+upper macro pair through the two side channels, and at 900 um a trial global route overflowed on
+Metal2 and Metal4 there. The height was cut to keep 52% utilization.
 
 ==================================== =========================================================
 Item                                 Size
 ==================================== =========================================================
-partition cells                      16,000, about 280,000 um2 with scan flops and repair
-partition macros                     4 x 150,102 um2
-partition outline at 52%             about 1.69 mm2, about 900 x 1,880 um
-top band                             about 3,760 x 460 um, four macros in one row
-die                                  about 3,760 x 2,400 um (1.57:1), about 9.0 mm2
+partition cells                      19,416 after synthesis, 298,833 um2 placed with scan
+partition macros                     4 x 150,102 um2 = 600,410 um2
+partition core at 52%                (298,833 + 600,410) / 0.52 = 1.73 mm2
+partition outline                    940.8 x 1,859.76 um (core 931.2 x 1,844.64 um, 488 rows)
+channels between partitions          38.4 um
+die width                            2 x 28.8 + 4 x 940.8 + 3 x 38.4 = 3,936 um
+die height                           37.8 (south strip) + 1,859.76 + 563.22 (band) = 2,460.8 um
+die                                  3,936 x 2,460.8 um (1.60:1), 9.69 mm2
 ==================================== =========================================================
 
 Inside a partition the four macros stand in the south half, near the echo pins, as two

@@ -4,3 +4,100 @@
 
 include = "signoff/das_group.limits.toml"
 design  = "designs/das_group.json"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/das_group/results/ihp-sg13g2/das_group/base/1_2_yosys.v"
+odb   = "build/das_group/results/ihp-sg13g2/das_group/base/6_final.odb"
+gds   = "build/das_group/results/ihp-sg13g2/das_group/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/das_group_func.sdc", "constraints/das_group_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/das_group_shift.sdc", "constraints/das_group_scan.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top in constraints/das_group_func.sdc
+# ----------------------------------------------------------------------------
+# The first entry that matches a port binds, so the scan ports come first.
+
+[[timing.port]]
+name      = "clk_core"
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 4.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "echo*"
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "bc_*"
+input_ns  = [0.3, 5.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "advance"
+input_ns  = [0.3, 5.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.3, 5.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "capture_done"
+output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "*_in*"
+input_ns  = [0.15, 1.7]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "*_out*"
+output_ns = [-0.15, 6.8]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are put in by the flow before placement; the RTL ties scan_out low"

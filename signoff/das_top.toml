@@ -5,9 +5,101 @@
 include = "signoff/das_top.limits.toml"
 design  = "designs/das_top.json"
 
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/das_top/results/ihp-sg13g2/das_top/base/1_2_yosys.v"
+odb   = "build/das_top/results/ihp-sg13g2/das_top/base/6_final.odb"
+gds   = "build/das_top/results/ihp-sg13g2/das_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
 # Hardened partition, four copies
+# ----------------------------------------------------------------------------
+
 [[macro]]
 name = "das_group"
-lef  = "build/das_group/das_group.lef"
-gds  = "build/das_group/das_group.gds"
-lib  = { slow = "build/das_group/das_group_slow.lib", typical = "build/das_group/das_group_typical.lib", fast = "build/das_group/das_group_fast.lib" }
+lef  = "build/das_group/views/das_group.lef"
+gds  = "build/das_group/results/ihp-sg13g2/das_group/base/6_final.gds"
+lib  = { slow = "build/das_group/views/das_group_slow.lib", typical = "build/das_group/views/das_group_typ.lib", fast = "build/das_group/views/das_group_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/das_top_func.sdc", "constraints/das_top_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/das_top_shift.sdc", "constraints/das_top_scan.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets that the locked limits leave out
+# ----------------------------------------------------------------------------
+# The first entry that matches a port binds.
+
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.0, 1.0]
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "test_mode"
+input_ns  = [0.0, 1.0]
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+[[timing.port]]
+name      = "clk_*"
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "rst_*"
+driver    = "sg13g2_buf_2"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's scan flip-flops are swapped at the floorplan and stitched after global placement; the partitions' chains pass through"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.u_handshake.request", "u_reg_port.u_file.core_ack"]
+reason = "register handshake: request into clk_core and acknowledge into clk_reg, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.u_handshake.hold_write", "u_reg_port.u_handshake.hold_addr", "u_reg_port.u_handshake.hold_wdata", "u_reg_port.u_file.core_rdata"]
+reason = "address, data and direction held while the synchronized request is high; read data held while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each released through its own two-stage synchronizer"

@@ -1,0 +1,214 @@
+# ============================================================================
+# Makefile  Flow, views and sign-off targets of the beamformer
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   := 8
+BUILD       := $(CURDIR)/build
+KIT         := $(FLOW_HOME)/platforms/ihp-sg13g2
+OPENROAD    := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.DEFAULT_GOAL := all
+.PHONY: all signoff
+
+all: das_group
+
+# ----------------------------------------------------------------------------
+# Benches, vectors and models
+# ----------------------------------------------------------------------------
+
+CI := $(BUILD)/ci
+
+.PHONY: cases bench
+
+# Bench vectors, written by the reference model
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+# Every bench run on the RTL of both levels
+bench:
+	signoff run signoff/das_top.toml --only lock,design,bench --out $(BUILD)/bench/das_top
+
+include murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Function checks of each level, the partition through global placement with
+# its floorplan check, and the early constraint checks of both levels. The
+# recipes are independent, so `make -j` runs them side by side.
+
+.PHONY: ci ci_top_function ci_group_function ci_group_early ci_top_early
+
+ci: ci_top_function ci_group_function das_group_check_global ci_group_early ci_top_early
+	@echo "CI: all checks passed"
+
+ci_top_function:
+	signoff run signoff/das_top.toml --only lock,design,bench,mutants --out $(CI)/das_top
+
+ci_group_function:
+	signoff run signoff/das_group.toml --only lock,design,bench,mutants --out $(CI)/das_group
+
+ci_group_early: $(GROUP_GLOBAL)
+	signoff run signoff/das_group.toml --early $(GROUP_RESULTS)/3_3_place_gp.odb --out $(CI)/das_group_early
+
+ci_top_early: $(TOP_SYNTH)
+	signoff run signoff/das_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/das_top_early
+
+# Routing, GDS and the full sign-off runs are not written yet
+signoff:
+	@echo "make signoff: the clock tree, routing and GDS stages do not exist yet" >&2
+	@exit 1
+
+# ----------------------------------------------------------------------------
+# Kit copy
+# ----------------------------------------------------------------------------
+# The macro's Liberty gives its output load limit in farads under a pF unit
+# (6.4e-14), which stops repair. The run-time copy gives 0.064 pF, the end of
+# its own load table.
+
+PLATFORM_COPY  := $(BUILD)/platform
+MEMORY         := RM_IHPSG13_1P_512x64_c2_bm_bist
+MEMORY_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
+MEMORY_KIT     := $(foreach corner,$(MEMORY_CORNERS),$(KIT)/lib/$(MEMORY)_$(corner).lib)
+MEMORY_LIBS    := $(foreach corner,$(MEMORY_CORNERS),$(PLATFORM_COPY)/lib/$(MEMORY)_$(corner).lib)
+
+$(PLATFORM_COPY)/lib/%.lib: $(KIT)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+# A stage's stamp is named after a hash of the key of the stage before it and
+# of its own input files. A stage runs when no stamp of that name exists, so
+# a new date alone reruns nothing, and a changed input reruns its stage and
+# every later one.
+
+key = $(shell { echo '$(1)'; cat /dev/null $(2); } | sha1sum | cut -c1-12)
+
+# Remove the stage's older stamps and stamp this run
+stamp = rm -f $(dir $@)$(firstword $(subst ., ,$(notdir $@))).* && touch $@
+
+# ----------------------------------------------------------------------------
+# Channel group
+# ----------------------------------------------------------------------------
+
+include flow/das_group/sources.mk
+
+GROUP         := $(BUILD)/das_group
+GROUP_STAMPS  := $(GROUP)/stamps
+GROUP_RESULTS := $(GROUP)/results/ihp-sg13g2/das_group/base
+GROUP_REPORTS := $(GROUP)/reports
+GROUP_VIEWS   := $(GROUP)/views
+GROUP_TIMES   := $(GROUP)/stage_times.txt
+GROUP_CONFIG  := flow/das_group/config.mk
+GROUP_ORFS    := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(CURDIR)/$(GROUP_CONFIG) WORK_HOME=$(GROUP) NUM_CORES=$(NUM_CORES)
+
+GROUP_SYNTH_INPUTS     := $(GROUP_SOURCES) designs/das_group.json flow/das_group/sources.mk $(GROUP_CONFIG) \
+                          flow/das_group/flow.sdc constraints/das_group_func.sdc \
+                          constraints/das_group_scan.sdc $(MEMORY_KIT)
+GROUP_FLOORPLAN_INPUTS := flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/fastroute.tcl \
+                          flow/lib/rows.tcl flow/das_group/floorplan.tcl flow/das_group/pdn.tcl \
+                          flow/das_group/scan_replace.tcl scripts/scan_stitch.tcl
+GROUP_GLOBAL_INPUTS    := flow/das_group/place.tcl
+GROUP_DETAIL_INPUTS    := flow/das_group/resize.tcl
+GROUP_VIEW_INPUTS      := flow/lib/abstract.tcl
+
+GROUP_SYNTH_KEY     := $(call key,,$(GROUP_SYNTH_INPUTS))
+GROUP_FLOORPLAN_KEY := $(call key,$(GROUP_SYNTH_KEY),$(GROUP_FLOORPLAN_INPUTS))
+GROUP_GLOBAL_KEY    := $(call key,$(GROUP_FLOORPLAN_KEY),$(GROUP_GLOBAL_INPUTS))
+GROUP_DETAIL_KEY    := $(call key,$(GROUP_GLOBAL_KEY),$(GROUP_DETAIL_INPUTS))
+GROUP_VIEW_KEY      := $(call key,$(GROUP_DETAIL_KEY),$(GROUP_VIEW_INPUTS))
+
+GROUP_SYNTH     := $(GROUP_STAMPS)/synth.$(GROUP_SYNTH_KEY)
+GROUP_FLOORPLAN := $(GROUP_STAMPS)/floorplan.$(GROUP_FLOORPLAN_KEY)
+GROUP_GLOBAL    := $(GROUP_STAMPS)/global.$(GROUP_GLOBAL_KEY)
+GROUP_DETAIL    := $(GROUP_STAMPS)/detail.$(GROUP_DETAIL_KEY)
+GROUP_VIEW      := $(GROUP_STAMPS)/views.$(GROUP_VIEW_KEY)
+
+# Liberty of each corner, standard cells and macro
+GROUP_LIBERTY_slow := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(PLATFORM_COPY)/lib/$(MEMORY)_slow_1p08V_125C.lib
+GROUP_LIBERTY_typ  := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                      $(PLATFORM_COPY)/lib/$(MEMORY)_typ_1p20V_25C.lib
+GROUP_LIBERTY_fast := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                      $(PLATFORM_COPY)/lib/$(MEMORY)_fast_1p32V_m55C.lib
+
+.PHONY: das_group das_group_ci das_group_synth das_group_floorplan das_group_place \
+        das_group_views das_group_check das_group_check_global das_group_clean
+
+das_group: das_group_views das_group_check
+das_group_ci: das_group_check_global
+das_group_synth: $(GROUP_SYNTH)
+das_group_floorplan: $(GROUP_FLOORPLAN)
+das_group_place: $(GROUP_DETAIL)
+das_group_views: $(GROUP_VIEW)
+
+# Synthesis, with the cell count by unit
+$(GROUP_SYNTH): | $(MEMORY_LIBS)
+	@mkdir -p $(@D) $(GROUP_REPORTS)
+	SECONDS=0; $(GROUP_ORFS) do-yosys-canonicalize do-yosys do-1_synth \
+	  > $(GROUP)/synth.log 2>&1 || { tail -30 $(GROUP)/synth.log; exit 1; }; echo "synth $$SECONDS s" >> $(GROUP_TIMES)
+	COUNT_DATABASE=$(GROUP_RESULTS)/1_synth.odb COUNT_OUTPUT=$(GROUP_REPORTS)/cells.txt \
+	  $(OPENROAD) flow/lib/cells.tcl > /dev/null
+	@cat $(GROUP_REPORTS)/cells.txt
+	@$(stamp)
+
+# Floorplan, scan flip-flops, macros, rows and power grid
+$(GROUP_FLOORPLAN): | $(GROUP_SYNTH)
+	SECONDS=0; $(GROUP_ORFS) do-floorplan \
+	  > $(GROUP)/floorplan.log 2>&1 || { tail -30 $(GROUP)/floorplan.log; exit 1; }; echo "floorplan $$SECONDS s" >> $(GROUP_TIMES)
+	@$(stamp)
+
+# Global placement and scan chains
+$(GROUP_GLOBAL): | $(GROUP_FLOORPLAN)
+	SECONDS=0; $(GROUP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  > $(GROUP)/global.log 2>&1 || { tail -30 $(GROUP)/global.log; exit 1; }; echo "global placement $$SECONDS s" >> $(GROUP_TIMES)
+	@$(stamp)
+
+# Repair and detailed placement, with the placed timing at the slow corner
+$(GROUP_DETAIL): | $(GROUP_GLOBAL)
+	SECONDS=0; $(GROUP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	  > $(GROUP)/detail.log 2>&1 || { tail -30 $(GROUP)/detail.log; exit 1; }; echo "detailed placement $$SECONDS s" >> $(GROUP_TIMES)
+	TIMING_DATABASE=$(GROUP_RESULTS)/3_place.odb PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
+	  TIMING_LIBERTY_SLOW="$(GROUP_LIBERTY_slow)" TIMING_LIBERTY_FAST="$(GROUP_LIBERTY_fast)" \
+	  TIMING_SDC="constraints/das_group_func.sdc constraints/das_group_scan.sdc" \
+	  $(OPENROAD) flow/lib/timing.tcl > $(GROUP_REPORTS)/placed_timing.txt
+	@head -4 $(GROUP_REPORTS)/placed_timing.txt
+	@$(stamp)
+
+# Abstract: the LEF, then one timing view per corner, each in its own session
+$(GROUP_VIEW): | $(GROUP_DETAIL)
+	@mkdir -p $(GROUP_VIEWS)
+	VIEW_DATABASE=$(GROUP_RESULTS)/3_place.odb VIEW_CORNER=lef VIEW_OUTPUT=$(GROUP_VIEWS)/das_group.lef \
+	  $(OPENROAD) flow/lib/abstract.tcl > $(GROUP)/views_lef.log 2>&1
+	$(foreach corner,slow typ fast,\
+	  SECONDS=0; VIEW_DATABASE=$(GROUP_RESULTS)/3_place.odb VIEW_CORNER=$(corner) \
+	    VIEW_LIBERTY="$(GROUP_LIBERTY_$(corner))" VIEW_SDC=flow/das_group/flow.sdc \
+	    VIEW_OUTPUT=$(GROUP_VIEWS)/das_group_$(corner).lib PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
+	    $(OPENROAD) flow/lib/abstract.tcl > $(GROUP)/views_$(corner).log 2>&1 \
+	    || { tail -30 $(GROUP)/views_$(corner).log; exit 1; }; \
+	  echo "abstract $(corner) $$SECONDS s" >> $(GROUP_TIMES);)
+	@$(stamp)
+
+# Floorplan and scan targets on the placed design
+das_group_check_global: $(GROUP_GLOBAL)
+	CHECK_DATABASE=$(GROUP_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=$(GROUP_CONFIG) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+das_group_check: $(GROUP_DETAIL)
+	CHECK_DATABASE=$(GROUP_RESULTS)/3_place.odb CHECK_CONFIG=$(GROUP_CONFIG) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+das_group_clean:
+	rm -rf $(GROUP)
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+-include flow/das_top/top.mk

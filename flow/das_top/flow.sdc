@@ -1,0 +1,12 @@
+# ============================================================================
+# flow.sdc  Constraints that the flow reads for the top
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/constraints/das_top_func.sdc
+source $::env(PROJECT_ROOT)/constraints/das_top_scan.sdc
+
+# The flow leaves scan_en and test_mode free, so that placement and repair
+# see the shift and reset-bypass paths (hold after the tree) beside the
+# functional ones.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]

@@ -1,0 +1,39 @@
+# ============================================================================
+# layout_picture.py  PNG picture of a placed or routed DEF
+# ============================================================================
+# Usage: python3 scripts/layout_picture.py DESIGN.def OUT.png WIDTH HEIGHT [LEF ...]
+# Run with the Python that has the klayout module ($PYTHON_EXE).
+
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file, png_file = sys.argv[1], sys.argv[2]
+width, height = int(sys.argv[3]), int(sys.argv[4])
+extra_lefs = sys.argv[5:]
+
+kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+memory = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# LEF views of the kit, the macro and any hardened partition
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.macro_resolution_mode = 1
+config.lef_files = [
+    os.path.join(kit, "lef", "sg13g2_tech.lef"),
+    os.path.join(kit, "lef", "sg13g2_stdcell.lef"),
+    os.path.join(kit, "lef", memory + ".lef"),
+] + extra_lefs
+config.produce_via_geometry = False
+
+view = lay.LayoutView()
+view.load_layout(def_file, options, True)
+view.load_layer_props(os.path.join(kit, "sg13g2.lyp"))
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.zoom_fit()
+view.save_image(png_file, width, height)
