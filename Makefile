@@ -34,35 +34,6 @@ bench:
 include murphi/model.mk
 
 # ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
-# Function checks of each level, the partition through global placement with
-# its floorplan check, and the early constraint checks of both levels. The
-# recipes are independent, so `make -j` runs them side by side.
-
-.PHONY: ci ci_top_function ci_group_function ci_group_early ci_top_early
-
-ci: ci_top_function ci_group_function das_group_check_global ci_group_early ci_top_early
-	@echo "CI: all checks passed"
-
-ci_top_function:
-	signoff run signoff/das_top.toml --only lock,design,bench,mutants --out $(CI)/das_top
-
-ci_group_function:
-	signoff run signoff/das_group.toml --only lock,design,bench,mutants --out $(CI)/das_group
-
-ci_group_early: $(GROUP_GLOBAL)
-	signoff run signoff/das_group.toml --early $(GROUP_RESULTS)/3_3_place_gp.odb --out $(CI)/das_group_early
-
-ci_top_early: $(TOP_SYNTH)
-	signoff run signoff/das_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/das_top_early
-
-# Routing, GDS and the full sign-off runs are not written yet
-signoff:
-	@echo "make signoff: the clock tree, routing and GDS stages do not exist yet" >&2
-	@exit 1
-
-# ----------------------------------------------------------------------------
 # Kit copy
 # ----------------------------------------------------------------------------
 # The macro's Liberty gives its output load limit in farads under a pF unit
@@ -212,3 +183,34 @@ das_group_clean:
 # ----------------------------------------------------------------------------
 
 -include flow/das_top/top.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Function checks of each level, the partition through global placement with
+# its floorplan check, and the early constraint checks of both levels. The
+# recipes are independent, so `make -j` runs them side by side. This section
+# stands last, because make expands the stage stamps in a rule's
+# prerequisites when it reads the rule.
+
+.PHONY: ci ci_top_function ci_group_function ci_group_early ci_top_early
+
+ci: ci_top_function ci_group_function das_group_check_global ci_group_early ci_top_early
+	@echo "CI: all checks passed"
+
+ci_top_function:
+	signoff run signoff/das_top.toml --only lock,design,bench,mutants --out $(CI)/das_top
+
+ci_group_function:
+	signoff run signoff/das_group.toml --only lock,design,bench,mutants --out $(CI)/das_group
+
+ci_group_early: $(GROUP_GLOBAL)
+	signoff run signoff/das_group.toml --early $(GROUP_RESULTS)/3_3_place_gp.odb --out $(CI)/das_group_early
+
+ci_top_early: $(TOP_SYNTH)
+	signoff run signoff/das_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/das_top_early
+
+# Routing, GDS and the full sign-off runs are not written yet
+signoff:
+	@echo "make signoff: the clock tree, routing and GDS stages do not exist yet" >&2
+	@exit 1
