@@ -76,7 +76,9 @@ GROUP_REPORTS := $(GROUP)/reports
 GROUP_VIEWS   := $(GROUP)/views
 GROUP_TIMES   := $(GROUP)/stage_times.txt
 GROUP_CONFIG  := flow/das_group/config.mk
-GROUP_ORFS    := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's steps are separate goals of one call, which a parallel make would
+# start together, so the call runs them one at a time.
+GROUP_ORFS    := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(CURDIR)/$(GROUP_CONFIG) WORK_HOME=$(GROUP) NUM_CORES=$(NUM_CORES)
 
 GROUP_SYNTH_INPUTS     := $(GROUP_SOURCES) designs/das_group.json flow/das_group/sources.mk $(GROUP_CONFIG) \

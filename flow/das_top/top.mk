@@ -10,7 +10,9 @@ TOP_REPORTS  := $(TOP)/reports
 TOP_TIMES    := $(TOP)/stage_times.txt
 TOP_CONFIG   := flow/das_top/config.mk
 TOP_CORES    := 4
-TOP_ORFS     := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's steps are separate goals of one call, which a parallel make would
+# start together, so the call runs them one at a time.
+TOP_ORFS     := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP) \
                   GROUP_VIEWS=$(GROUP_VIEWS) NUM_CORES=$(TOP_CORES)
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_CORES) -exit

@@ -1,0 +1,51 @@
+=====================
+Uranophane-DAS runs
+=====================
+
+.. sectnum::
+
+Run table
+=========
+
+Each row is one flow run that decided something, at the commit named. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and the setup uncertainty, with ideal clocks before the clock tree.
+Hold is at the fast corner. Overflow is the global router's, where it ran. The runs are listed
+below.
+
+=========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
+Level       Commit   Stage reached WNS (ns)  TNS (ns)  Hold WNS Overflow  DRC   Cell area um2 Record
+=========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
+das_group   (work)   global route  n/a       n/a       n/a      3,805     n/a   n/a           `group_outline`_
+das_group   d3a4be2  placement     +0.575    0.000     -0.575   not run   n/a   298,833       `group_outline`_
+das_top     d3a4be2  placement     -0.093    -0.093    +0.015   not run   n/a   480,480       `top_placement`_
+=========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
+
+The first row is a trial global route on the placed partition at the planned width of 900 um,
+run to judge the outline. Hold is repaired only from the clock tree on, so the partition's placed
+hold figure is before any repair.
+
+.. _group_outline: group_outline.rst
+.. _top_placement: top_placement.rst
+
+First synthesis
+===============
+
+The cell counts of the first synthesis at full size set DEPTHS_PER_READ. They are counted without
+buffers, ties and macros (``flow/lib/cells.tcl`` on ``1_synth.odb``) and listed below.
+
+============ ================ ========= ========= =========================================
+Level        DEPTHS_PER_READ  Cells     Plan      Note
+============ ================ ========= ========= =========================================
+das_group    2                19,416    16,000    21% over, chosen as the nearer value
+das_group    1                9,793     16,000    39% under
+das_top      2                16,964    14,000    21% over
+============ ================ ========= ========= =========================================
+
+The units of the partition are in ``das_group_cells.txt``. Both levels lie within the locked
+ceilings of 32,000 and 28,000 cells.
+
+Pictures
+========
+
+``das_group_placed.png`` and ``das_top_placed.png`` show the placed partition and top at commit
+d3a4be2, drawn by ``scripts/layout_picture.py`` from a DEF written out of ``3_place.odb``.
