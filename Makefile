@@ -90,18 +90,30 @@ GROUP_FLOORPLAN_INPUTS := flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/fa
 GROUP_GLOBAL_INPUTS    := flow/das_group/place.tcl
 GROUP_DETAIL_INPUTS    := flow/das_group/resize.tcl
 GROUP_VIEW_INPUTS      := flow/lib/abstract.tcl
+GROUP_CLOCK_INPUTS     := flow/das_group/clock.tcl
+GROUP_ROUTE_INPUTS     :=
+GROUP_DRT_INPUTS       :=
+GROUP_FINAL_INPUTS     :=
 
 GROUP_SYNTH_KEY     := $(call key,,$(GROUP_SYNTH_INPUTS))
 GROUP_FLOORPLAN_KEY := $(call key,$(GROUP_SYNTH_KEY),$(GROUP_FLOORPLAN_INPUTS))
 GROUP_GLOBAL_KEY    := $(call key,$(GROUP_FLOORPLAN_KEY),$(GROUP_GLOBAL_INPUTS))
 GROUP_DETAIL_KEY    := $(call key,$(GROUP_GLOBAL_KEY),$(GROUP_DETAIL_INPUTS))
 GROUP_VIEW_KEY      := $(call key,$(GROUP_DETAIL_KEY),$(GROUP_VIEW_INPUTS))
+GROUP_CLOCK_KEY     := $(call key,$(GROUP_DETAIL_KEY),$(GROUP_CLOCK_INPUTS))
+GROUP_ROUTE_KEY     := $(call key,$(GROUP_CLOCK_KEY),$(GROUP_ROUTE_INPUTS))
+GROUP_DRT_KEY       := $(call key,$(GROUP_ROUTE_KEY),$(GROUP_DRT_INPUTS))
+GROUP_FINAL_KEY     := $(call key,$(GROUP_DRT_KEY),$(GROUP_FINAL_INPUTS))
 
 GROUP_SYNTH     := $(GROUP_STAMPS)/synth.$(GROUP_SYNTH_KEY)
 GROUP_FLOORPLAN := $(GROUP_STAMPS)/floorplan.$(GROUP_FLOORPLAN_KEY)
 GROUP_GLOBAL    := $(GROUP_STAMPS)/global.$(GROUP_GLOBAL_KEY)
 GROUP_DETAIL    := $(GROUP_STAMPS)/detail.$(GROUP_DETAIL_KEY)
 GROUP_VIEW      := $(GROUP_STAMPS)/views.$(GROUP_VIEW_KEY)
+GROUP_CLOCK     := $(GROUP_STAMPS)/clock.$(GROUP_CLOCK_KEY)
+GROUP_ROUTE     := $(GROUP_STAMPS)/route.$(GROUP_ROUTE_KEY)
+GROUP_DRT       := $(GROUP_STAMPS)/drt.$(GROUP_DRT_KEY)
+GROUP_FINAL     := $(GROUP_STAMPS)/final.$(GROUP_FINAL_KEY)
 
 # Liberty of each corner, standard cells and macro
 GROUP_LIBERTY_slow := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -111,8 +123,17 @@ GROUP_LIBERTY_typ  := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 GROUP_LIBERTY_fast := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                       $(PLATFORM_COPY)/lib/$(MEMORY)_fast_1p32V_m55C.lib
 
+# Stage report: slack, hold and area with propagated clocks
+group_report = REPORT_DATABASE=$(GROUP_RESULTS)/$(1) REPORT_PARASITICS="$(2)" PLATFORM_DIR=$(KIT) \
+                 PROJECT_ROOT=$(CURDIR) REPORT_LIBERTY_SLOW="$(GROUP_LIBERTY_slow)" \
+                 REPORT_LIBERTY_FAST="$(GROUP_LIBERTY_fast)" \
+                 REPORT_SDC="constraints/das_group_func.sdc constraints/das_group_scan.sdc" \
+                 $(OPENROAD) flow/das_group/report.tcl > $(GROUP_REPORTS)/$(3) 2>&1 \
+                 || { tail -20 $(GROUP_REPORTS)/$(3); exit 1; }; head -8 $(GROUP_REPORTS)/$(3)
+
 .PHONY: das_group das_group_ci das_group_synth das_group_floorplan das_group_place \
-        das_group_views das_group_check das_group_check_global das_group_clean
+        das_group_views das_group_check das_group_check_global das_group_clean \
+        das_group_clock das_group_route das_group_final
 
 das_group: das_group_views das_group_check
 das_group_ci: das_group_check_global
@@ -120,6 +141,9 @@ das_group_synth: $(GROUP_SYNTH)
 das_group_floorplan: $(GROUP_FLOORPLAN)
 das_group_place: $(GROUP_DETAIL)
 das_group_views: $(GROUP_VIEW)
+das_group_clock: $(GROUP_CLOCK)
+das_group_route: $(GROUP_ROUTE)
+das_group_final: $(GROUP_FINAL)
 
 # Synthesis, with the cell count by unit
 $(GROUP_SYNTH): | $(MEMORY_LIBS)
@@ -166,6 +190,36 @@ $(GROUP_VIEW): | $(GROUP_DETAIL)
 	    $(OPENROAD) flow/lib/abstract.tcl > $(GROUP)/views_$(corner).log 2>&1 \
 	    || { tail -30 $(GROUP)/views_$(corner).log; exit 1; }; \
 	  echo "abstract $(corner) $$SECONDS s" >> $(GROUP_TIMES);)
+	@$(stamp)
+
+# Clock tree, then repair against the tree at both corners, with insertion
+# delay and skew of each corner in its own session
+$(GROUP_CLOCK): | $(GROUP_DETAIL)
+	SECONDS=0; $(GROUP_ORFS) do-4_1_cts do-4_cts \
+	  > $(GROUP)/clock.log 2>&1 || { tail -30 $(GROUP)/clock.log; exit 1; }; echo "clock tree $$SECONDS s" >> $(GROUP_TIMES)
+	$(call group_report,4_cts.odb,placement,clock_timing.txt)
+	scripts/clock_report.sh -o $(GROUP_REPORTS)/clock das_group $(GROUP_RESULTS)/4_cts.odb
+	@$(stamp)
+
+# Global route with repair and antenna diodes. Overflow stops the stage.
+$(GROUP_ROUTE): | $(GROUP_CLOCK)
+	SECONDS=0; $(GROUP_ORFS) do-5_1_grt \
+	  > $(GROUP)/route.log 2>&1 || { grep -E 'GRT-|overflow' $(GROUP)/route.log | tail -30; exit 1; }; \
+	  echo "global route $$SECONDS s" >> $(GROUP_TIMES)
+	$(call group_report,5_1_grt.odb,global_routing,route_timing.txt)
+	@$(stamp)
+
+# Detailed route with antenna repair, then fill cells
+$(GROUP_DRT): | $(GROUP_ROUTE)
+	SECONDS=0; $(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(GROUP)/drt.log 2>&1 || { tail -30 $(GROUP)/drt.log; exit 1; }; echo "detailed route $$SECONDS s" >> $(GROUP_TIMES)
+	@$(stamp)
+
+# Final database, extraction and GDS
+$(GROUP_FINAL): | $(GROUP_DRT)
+	SECONDS=0; $(GROUP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	  > $(GROUP)/final.log 2>&1 || { tail -30 $(GROUP)/final.log; exit 1; }; echo "final and GDS $$SECONDS s" >> $(GROUP_TIMES)
+	$(call group_report,6_final.odb,$(GROUP_RESULTS)/6_final.spef $(GROUP_RESULTS)/6_final.spef,final_timing.txt)
 	@$(stamp)
 
 # Floorplan and scan targets on the placed design

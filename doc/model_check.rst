@@ -185,7 +185,7 @@ left_credit_early    left word counted in   47           below 1 s  FIFO underfl
 Findings
 ========
 
-Three rules of the first issue of the specification fail in the chain model, and the
+Three rules of the specification as first written fail in the chain model, and the
 specification now carries the rule that each finding gives. Each trace below is the one that the
 single-thread search finds, with edges counted from power-up, and each is to become a bench case.
 
@@ -211,7 +211,7 @@ For N = 4 and H = 2 the bound is 10, which the reset value of 64 covers for HOP 
 Launch on a stale done chain
 ----------------------------
 
-In the first issue, position 0 launched on the first cycle in which its done and the registered
+As first written, position 0 launched on the first cycle in which its done and the registered
 ``sync_done_in`` were high. If the host writes ARM to position 0 less than the done-chain latency after its last ABORT,
 ``sync_done_in`` still shows the chips before their abort. With a launch in the second cycle the
 trace is:

@@ -1,6 +1,6 @@
-=====================
+===================
 Uranophane-DAS runs
-=====================
+===================
 
 .. sectnum::
 
@@ -18,6 +18,8 @@ Level       Commit   Stage reached WNS (ns)  TNS (ns)  Hold WNS Overflow  DRC   
 das_group   (work)   global route  n/a       n/a       n/a      3,805     n/a   n/a           `group_outline`_
 das_group   d3a4be2  placement     +0.575    0.000     -0.575   not run   n/a   298,833       `group_outline`_
 das_top     d3a4be2  placement     -0.093    -0.093    +0.015   not run   n/a   480,480       `top_placement`_
+das_group   edf97ae  clock tree    +0.287    0.000     +0.026   not run   n/a   331,400       `group_route`_
+das_group   edf97ae  global route  n/a       n/a       n/a      3,050     n/a   n/a           `group_route`_
 =========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 The first row is a trial global route on the placed partition at the planned width of 900 um,
@@ -26,6 +28,7 @@ hold figure is before any repair.
 
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
+.. _group_route: group_route_trial.rst
 
 First synthesis
 ===============

@@ -1,6 +1,6 @@
-=========================================
+============================================
 Partition outline and placement of das_group
-=========================================
+============================================
 
 .. sectnum::
 

@@ -1,6 +1,6 @@
-=========================
+====================
 Placement of das_top
-=========================
+====================
 
 .. sectnum::
 

@@ -89,8 +89,24 @@ export POST_RESIZE_TCL         = $(GROUP_DIR)/resize.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The kit's fanout limit of 8 holds on the clock nets too, so leaf clusters
+# stay at 8 sinks and the trunk is buffered every 100 um.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(GROUP_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_SLACK_MARGIN     = 0.1
+export HOLD_SLACK_MARGIN      = 0.05
+
+# Each stage writes its own timing report (see the Makefile).
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Plain fill only, because the kit's decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -40,7 +40,7 @@ derates and the setup uncertainty, and is an estimate: no level has been routed 
 | Static IR drop | 1.5% partition plus 1.5% top | not run | |
 | Setup and hold with parasitics, slow and fast corners | no negative slack | not run | |
 | DRC and LVS | clean | not run | |
-| Coverage | 90% of lines and branches | 100% lines, 99.3% branches (das_top) | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches (das_top); 100%, 100% (das_group) | `signoff run --only coverage` at commit edf97ae |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 (das_top); 27 of 30, 18 of 20 (das_group) | CI run of commit edf97ae |
 
 ## Status
