@@ -51,6 +51,10 @@ and `make signoff` fails with a message saying so. RTL freeze has not been decla
 
 Known open points:
 
+- The partition's clock tree meets timing, but its global route overflows by 3,050 over the upper
+  macro pair, where nets of the upper pin channel cross the macro
+  ([record](runs/group_route_trial.rst)). The floorplan must keep those nets in the channel or
+  lead them out by the side channels before the partition can be routed.
 - The kit's Liberty for the SRAM macro gives the read-data output limit as 6.4e-14 in pF units.
   The flow uses a copy with 0.064 pF (`build/platform/lib`, made by the Makefile), and sign-off's
   electrical check will need a `[[timing.macro_pin]]` entry for those pins.
