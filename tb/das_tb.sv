@@ -219,6 +219,17 @@ module das_tb;
   bit  done_low_required = 1'b0;
   bit  capture_watch     = 1'b0;
 
+  // Edges in a row at which chip 0's launch conditions were seen high, up to this edge
+  // and the ones before it
+  int  request_run         = 0;
+  int  request_run_before  = 0;
+  int  done_in_run         = 0;
+  int  done_in_run_before  = 0;
+  int  done_in_run_earlier = 0;
+  int  done_out_run        = 0;
+  int  launch_hold         = 1;
+  bit  late_shown          = 1'b0;
+
   // Windows and resets
   bit  armed_model            = 1'b0;
   int  armed_grace_until      = 0;
@@ -496,6 +507,14 @@ module das_tb;
   endtask
 
   always @(posedge clk_core) begin
+    request_run_before  = request_run;
+    request_run         = sync_tx_req ? request_run + 1 : 0;
+    done_in_run_earlier = done_in_run_before;
+    done_in_run_before  = done_in_run;
+    done_in_run         = sync_done_in ? done_in_run + 1 : 0;
+    done_out_run        = sync_done_out ? done_out_run + 1 : 0;
+    launch_hold         = (chips_model - 1) * hop_model + 1;
+
     if (checks_on && rst_core_n) begin
       if (sync_go_out) begin
         if (go_out_before)
@@ -506,6 +525,14 @@ module das_tb;
           if (!want_transmit)
             fail("go token launched without sync_tx_req");
           expected_go = cycle + (chips_model - 1) * hop_model;
+
+          // The launch waits until the request, done and the registered done chain have
+          // been high for (N-1) H + 1 cycles. sync_go_out and sync_done_out are registered,
+          // so the request counts to the edge before and sync_done_in to the one before that.
+          if (chips_model > 1 && (request_run_before < launch_hold || done_in_run_earlier < launch_hold
+                                  || done_out_run < launch_hold))
+            fail($sformatf("go token launched after %0d cycles of sync_tx_req, %0d of sync_done_in and %0d of done, (N-1) H + 1 is %0d",
+                           request_run_before, done_in_run_earlier, done_out_run, launch_hold));
         end else if (expected_launch >= 0 && cycle != expected_launch && position_model < chips_model - 1) begin
           fail($sformatf("go token launched in cycle %0d, expected %0d (H = %0d)",
                          cycle, expected_launch, hop_model));
@@ -515,6 +542,12 @@ module das_tb;
           if (position_model < chips_model - 1)
             right_done_drop = cycle + hop_model + 1;
         end
+      end
+      if (!sync_go_out && position_model == 0 && chips_model > 1 && !late_shown && request_run_before > launch_hold
+          && done_in_run_earlier > launch_hold && done_out_run > launch_hold) begin
+        fail($sformatf("no go token after %0d cycles of sync_tx_req, done and sync_done_in, (N-1) H + 1 is %0d",
+                       launch_hold + 1, launch_hold));
+        late_shown = 1'b1;
       end
       if (sync_tx_go) begin
         if (go_before)
@@ -760,6 +793,7 @@ module das_tb;
     last_window_cycles = last_out - last_echo;
 
     wait_status_clear(STATUS_BUSY | STATUS_CAPTURE, 200, "end of window");
+    wait_status_clear(STATUS_FLUSHING, 200, "flush after the window");
     done_low_required = 1'b0;
     right_done        = position_model < chips_model - 1;
     window_count_seen = window_count_seen + 1;
@@ -819,6 +853,10 @@ module das_tb;
     last_latency_max = latency_max();
     if (last_latency_max < 0)
       fail("the workload case is not a middle chip, so the exchange latency was not measured");
+    else if (last_latency_max > 48)
+      fail($sformatf("left to right latency %0d cycles without back-pressure, limit 48", last_latency_max));
+    if (window_cycles_register > 50000)
+      fail($sformatf("WINDOW_CYCLES reads %0d, limit 50,000", window_cycles_register));
     $display("FIGURE window_cycles %0d", last_window_cycles);
     $display("FIGURE depths_per_read %0d", depths_per_read);
     $display("FIGURE exchange_latency_max %0d", last_latency_max);
@@ -837,6 +875,7 @@ module das_tb;
     open_case("random_k2");
     u_right.configure(1'b1, 25, 40, right_words / 3, 1500, seed * 7 + 1);
     u_beam.configure(1'b0, 40, 24, beam_words * 2 / 3, 2500, seed * 13 + 5);
+    u_beam.stall_later(beam_words - 28, 300);
     u_left.configure(8, 6, 30, seed * 3 + 2);
     bring_up();
     start_window(0);
@@ -850,6 +889,15 @@ module das_tb;
     if (case_value(address) >= 0)
       expect_reg(address, 32'(case_value(address)) & field_mask(address), "dropped write");
 
+    // So is an increment table write, for a depth that the window has yet to reach
+    reg_write_word(ADDR_STATUS, STATUS_DROPPED);
+    expect_status(STATUS_BUSY, STATUS_DROPPED, "DROPPED cleared in a window");
+    address = ADDR_TABLE + 13'd2001;
+    reg_write_word(address, ~32'(case_value(address)));
+    expect_status(STATUS_DROPPED | STATUS_BUSY, 0, "increment table write in a window");
+    if (case_value(address) >= 0)
+      expect_reg(address, 32'(case_value(address)), "dropped increment table write");
+
     // Increment words read while the generator uses the table
     check_table();
 
@@ -860,17 +908,38 @@ module das_tb;
     expect_status(0, STATUS_DROPPED, "DROPPED cleared");
   endtask
 
-  // Two windows, stray words between them
+  // Two windows, with stray words on the link as the first one ends. The end of a window
+  // discards left words like an abort, so done waits QUIET cycles after the last of them.
   task automatic test_backtoback();
+    int waited;
+    int last_out;
     open_case("random_k2");
     if (windows < 2)
       fatal("random_k2 holds one window, two are needed");
     bring_up();
-    play_window(0);
+    start_window(0);
+    wait_window(600000);
+    right_done = 1'b1;
     u_left.send_stray(48'hBAD0_0000_0001, 3, 0);
-    wait_core(40);
+    last_out = (u_right.last_at > u_beam.last_at) ? u_right.last_at : u_beam.last_at;
+    waited = 0;
+    while (u_left.stray_taken < 3 && waited < 40) begin
+      @(posedge clk_core);
+      waited = waited + 1;
+    end
     if (u_left.stray_taken != 3)
       fail("exch_in does not take words between windows");
+    waited = 0;
+    while (sync_done_out !== 1'b1 && waited < 2000) begin
+      @(posedge clk_core);
+      waited = waited + 1;
+    end
+    if (sync_done_out !== 1'b1)
+      fail("sync_done_out does not rise after the window");
+    else if (cycle < u_left.stray_at + quiet_case || cycle < last_out + quiet_case)
+      fail($sformatf("sync_done_out rose %0d cycles after the last left word and %0d after the last output word, QUIET is %0d",
+                     cycle - u_left.stray_at, cycle - last_out, quiet_case));
+    finish_window();
     play_window(1);
   endtask
 
@@ -942,6 +1011,9 @@ module das_tb;
     expect_reg(ADDR_START + 13'd7, 32'd0, "START reset value");
     expect_reg(ADDR_APOD + 13'd9, 32'd0, "APOD reset value");
     expect_reg(ADDR_SCHEDULE + 13'd3, 32'd0, "SCHEDULE reset value");
+    expect_reg(ADDR_APERTURE_SLOPE, 32'd0, "APERTURE_SLOPE reset value");
+    expect_reg(ADDR_WINDOW_CYCLES, 32'd0, "WINDOW_CYCLES after a core reset in a window");
+    expect_reg(ADDR_WINDOW_COUNT, 32'd0, "WINDOW_COUNT after a core reset");
 
     // Abort of every chip, and the reset chip programmed again but for its increment table
     abort_cycle = cycle;
@@ -952,7 +1024,8 @@ module das_tb;
     clear_status();
     arm();
 
-    // Window 1 with the beam port stalled until the left FIFO is full, then an abort
+    // Window 1 with the beam port stalled until the left FIFO is full. The abort follows
+    // once the stall has ended, so that it meets bank reads on their way to the head.
     u_beam.configure(1'b0, 0, 1, beam_words / 2, 4000, seed);
     start_window(1);
     while (u_beam.received < beam_words / 2)
@@ -960,6 +1033,9 @@ module das_tb;
     wait_core(2500);
     if (exch_in_ready)
       fail("exch_in_ready high with the beam port stalled for 2,500 cycles");
+    while (u_beam.received <= beam_words / 2)
+      wait_core(1);
+    wait_core(24);
     u_right.ignore();
     u_beam.ignore();
     abort_cycle = cycle;
@@ -1043,6 +1119,13 @@ module das_tb;
         want_transmit = 1'b1;
       end
     end else begin
+      // sync_tx_req belongs to chip 0, so a later chip ignores it
+      launch_count_before = launch_count;
+      want_transmit       = 1'b1;
+      wait_core(1100);
+      want_transmit       = 1'b0;
+      if (launch_count != launch_count_before || go_count != go_count_before)
+        fail($sformatf("chip %0d acted on sync_tx_req", place));
       launch_window();
     end
     wait_go(go_count_before, 2000);
@@ -1050,6 +1133,14 @@ module das_tb;
     right_done    = place < count - 1;
     want_transmit = 1'b0;
   endtask
+
+  // Entry i of word j holds (i + j) mod 16, so no two words share an entry value
+  function automatic logic [31:0] schedule_pattern(input int word);
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++)
+      value[4*i +: 4] = 4'((i + word) % 16);
+    return value;
+  endfunction
 
   task automatic test_sync();
     int go_count_before;
@@ -1068,6 +1159,30 @@ module das_tb;
     expect_reg(ADDR_WINDOW_COUNT, 32'd0, "WINDOW_COUNT after a write");
     expect_reg(13'h000A, 32'h0, "unmapped address");
     expect_reg(ADDR_QUIET, 32'h0000_00C8, "QUIET field");
+
+    // Every per-phase entry holds its own value, so each write reaches one entry alone
+    for (int t = 0; t < PHASES; t++) begin
+      reg_write_word(ADDR_START + 13'(t), 32'hFFFF_F800 | 32'((t * 29 + 5) % 2048));
+      reg_write_word(ADDR_APOD + 13'(t), 32'hFFFF_FF00 | 32'((t * 7 + 3) % 256));
+    end
+    for (int word = 0; word < 8; word++)
+      reg_write_word(ADDR_SCHEDULE + 13'(word), schedule_pattern(word));
+    for (int t = 0; t < PHASES; t++) begin
+      expect_reg(ADDR_START + 13'(t), 32'((t * 29 + 5) % 2048), "START entry");
+      expect_reg(ADDR_APOD + 13'(t), 32'((t * 7 + 3) % 256), "APOD entry");
+    end
+    for (int word = 0; word < 8; word++)
+      expect_reg(ADDR_SCHEDULE + 13'(word), schedule_pattern(word), "SCHEDULE word");
+
+    // FLUSHING lasts QUIET cycles after an abort, up to the largest QUIET
+    reg_write_word(ADDR_QUIET, 32'h0000_0FFF);
+    abort_cycle = cycle;
+    abort();
+    wait_core(3900);
+    expect_status(STATUS_FLUSHING, 0, "3,900 cycles into a flush with QUIET 4,095");
+    wait_status_clear(STATUS_FLUSHING, 50, "flush with QUIET 4,095");
+    if (cycle < abort_cycle + 4095)
+      fail($sformatf("FLUSHING ended %0d cycles after the abort, QUIET is 4,095", cycle - abort_cycle));
 
     // Position, chip count and external hop
     sync_case(0, 4, 2, 1'b0);
@@ -1288,6 +1403,8 @@ module das_tb;
     checks_on = 1'b1;
     expect_reg(ADDR_ID, ID_VALUE, "ID");
     expect_status(STATUS_RESET_SEEN, STATUS_ARMED | STATUS_DONE | STATUS_CAPTURE | STATUS_BUSY, "after power-up");
+    expect_reg(ADDR_WINDOW_CYCLES, 32'd0, "WINDOW_CYCLES after power-up");
+    expect_reg(ADDR_WINDOW_COUNT, 32'd0, "WINDOW_COUNT after power-up");
 
     // An if chain rather than a case, which Icarus does not take on strings
     if (test_name == "workload")

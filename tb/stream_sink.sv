@@ -37,6 +37,8 @@ module stream_sink
   int          stall_left    = 0;
   int          long_stall_at = -1;
   int          long_stall    = 0;
+  int          next_stall_at = -1;
+  int          next_stall    = 0;
   int unsigned seed          = 1;
 
   initial begin
@@ -61,7 +63,14 @@ module stream_sink
     stall_longest = (longest < 1) ? 1 : longest;
     long_stall_at = long_at;
     long_stall    = long_cycles;
+    next_stall    = 0;
     seed          = new_seed | 1;
+  endtask
+
+  // A second long stall, armed once the first has started
+  task automatic stall_later(input int at, input int cycles);
+    next_stall_at = at;
+    next_stall    = cycles;
   endtask
 
   // Words of an aborted window are withdrawn, so nothing is checked until the next load
@@ -125,8 +134,10 @@ module stream_sink
       stall_left = stall_left - 1;
     else if (long_stall > 0 && received == long_stall_at && open) begin
       $display("%s: stall of %0d cycles from cycle %0d, after word %0d", name, long_stall, cycle, received);
-      stall_left = long_stall;
-      long_stall = 0;
+      stall_left    = long_stall;
+      long_stall    = next_stall;
+      long_stall_at = next_stall_at;
+      next_stall    = 0;
     end else if (stall_rate > 0 && draw(1000) < stall_rate)
       stall_left = 1 + draw(stall_longest);
     ready <= (!paced || credit_ps >= LINK_WORD_PS) && stall_left == 0;
