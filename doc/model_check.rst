@@ -188,7 +188,7 @@ Findings
 Three rules of the specification as first written fail in the chain model, and the
 specification now carries the rule that each finding gives. Each trace below is the one that the
 single-thread search finds, with edges counted from power-up. The bench covers each finding: the
-launch hold is checked cycle for cycle in ``test=sync``, the end of a window into FLUSH in
+launch hold is checked cycle for cycle by a monitor in every run at position 0, the end of a window into FLUSH in
 ``test=backtoback`` (done stays low for QUIET cycles after stray left words and the last output
 word), and the QUIET bound is a rule for the host that ``test=abort`` and ``test=sync`` keep.
 
