@@ -12,8 +12,10 @@ The picture shows the placed top level (commit d3a4be2): the four `das_group` pa
 east and the band along the north edge with its four SRAM macros in one row.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are specified in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is kept in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the integration notes are
+[doc/integration.rst](doc/integration.rst), the review of the plan is kept in
+[doc/design_review.rst](doc/design_review.rst), and the model check of the exchange and sync
+protocol in [doc/model_check.rst](doc/model_check.rst).
 
 ## Targets and results
 
