@@ -43,7 +43,7 @@ derates and the setup uncertainty, and is an estimate: no level has been routed 
 | Setup and hold with parasitics, slow and fast corners | no negative slack | not run | |
 | DRC and LVS | clean | not run | |
 | Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches (das_top); 100%, 100% (das_group) | `signoff run --only coverage` at commit edf97ae |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 (das_top); 27 of 30, 18 of 20 (das_group) | CI run of commit edf97ae |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (das_top); 27 of 30, 18 of 20 (das_group) | CI run of commit 523a02e |
 
 ## Status
 
@@ -64,6 +64,14 @@ Known open points:
   is an estimate until the partition is routed.
 - A left word that arrives in the very cycle a window ends stays in the left FIFO until the next
   abort. It cannot happen when the chips follow the schedule, and no test provokes it.
+- Eight mutants survive the bench, each with no effect that the ports can show under legal
+  traffic: the partition's first flags of S2 and S4 and its capture write flag without reset
+  (cleared by the flush after every reset or rewritten before any read), its broadcast read enable
+  stuck at 1 (idle phases read with zero weight), its capture-against-read arbitration (capture
+  and window reads never overlap), the delay generator's prepared flag stuck at 1 (ready about 5
+  cycles after go, against a capture of at least 1,024), the left FIFO's window gate on
+  `exch_in_ready` (the FIFO is empty outside a window), and `word_seen` without reset (FLUSHING at
+  most one cycle longer, where the specification gives only a lower bound).
 - `scripts/clock_report.tcl` and `scripts/flat_timing.tcl` have only been tried on trial inputs,
   since no level has a built clock tree or parasitics.
 
@@ -90,7 +98,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run --only lock,design,bench,mutants` on both levels, the partition flow through
 global placement with the floorplan and scan check, and `signoff run --early` on both levels. It
-took 11.6 minutes from a clean checkout at commit edf97ae.
+took 11.2 minutes from a clean checkout at commit 523a02e.
 
 Other targets:
 
