@@ -28,7 +28,7 @@ derates and the setup uncertainty, and is an estimate: no level has been routed 
 | Core clock | 115 MHz (8.695 ns) | placed WNS +0.575 ns (das_group), -0.093 ns (das_top) | [runs](runs/README.rst), commit d3a4be2 |
 | Placed slack | within 5% of the period (-0.43 ns) | met at both levels | same |
 | Transmit and register clocks | 150 MHz, 25 MHz | placed WNS +1.655 ns, +19.50 ns | [top placement](runs/top_placement.rst) |
-| Window time | at most 50,000 cycles at two depths per read | 37,142 cycles | bench `test=workload`, commit 84a8e34 |
+| Window time | at most 50,000 cycles at two depths per read | 37,142 cycles | bench `test=workload`, CI run of commit 523a02e |
 | Left partial to right output | at most 48 cycles, no back-pressure | 42 cycles (45 with a late group) | bench `test=workload`, `test=late` |
 | Transmit bus latency | exactly 2 clk_tx cycles | 2 | bench `test=workload` |
 | Depths per read | 1 to 2, planned 2 | 2 | [first synthesis](runs/README.rst) |
@@ -72,8 +72,9 @@ Known open points:
   cycles after go, against a capture of at least 1,024), the left FIFO's window gate on
   `exch_in_ready` (the FIFO is empty outside a window), and `word_seen` without reset (FLUSHING at
   most one cycle longer, where the specification gives only a lower bound).
-- `scripts/clock_report.tcl` and `scripts/flat_timing.tcl` have only been tried on trial inputs,
-  since no level has a built clock tree or parasitics.
+- `scripts/flat_timing.tcl` has only been tried on trial inputs, since no level has parasitics
+  yet. `scripts/clock_report.sh` has run on the partition's clock tree
+  ([record](runs/group_route_trial.rst)) but not yet on the top's.
 
 ## Tools
 
