@@ -91,7 +91,7 @@ GROUP_GLOBAL_INPUTS    := flow/das_group/place.tcl
 GROUP_DETAIL_INPUTS    := flow/das_group/resize.tcl
 GROUP_VIEW_INPUTS      := flow/lib/abstract.tcl
 GROUP_CLOCK_INPUTS     := flow/das_group/clock.tcl
-GROUP_ROUTE_INPUTS     :=
+GROUP_ROUTE_INPUTS     := flow/das_group/route.tcl
 GROUP_DRT_INPUTS       :=
 GROUP_FINAL_INPUTS     :=
 

@@ -69,3 +69,64 @@ The floorplan has to keep every net of the upper pin channel inside it or lead i
 channel: the echo-store control and the buffers of the north inputs that feed it at one end of the
 upper channel beside a side channel, and a clock trunk of the project's own down the side channels
 to the channel's registers. Detailed routing, fill and GDS were not run.
+
+Second round: the pin channels led out by the side channels
+===========================================================
+
+Cause, read from the congestion and the placement
+-------------------------------------------------
+
+Global placement ignores the macros. The echo-store address and count logic sat in the upper pin
+channel while the logic feeding it sat north of ``u_odd_high`` at x = 450 um, and repair buffers on
+the bank-select lines stood at y = 943 um, driving muxes in the channel. The tree builder moves a
+clock gate to the middle of its sinks, so ``u_select/g_half[1]``, with 130 channel registers and
+16 north registers, ended at y = 1,024 um, and 36 branch nets of the gated clocks ran over the
+macros. With the shared layer adjustments the 256 sample bits and about 30 more nets fill both side
+channels.
+
+Fix
+---
+
+``flow/das_group/place.tcl`` now puts the sample-bit output buffers at the north ends of the side
+channels (120 west, 136 east), the bank-select registers in the middle of their channel, the
+echo-store control (169 cells) in the west side channel beside the upper channel, buffers whose
+loads sit in one pin channel among those loads (34 cells), and a buffer at a side channel on each
+of the 8 scan hops that cross the macro stack. ``flow/das_group/clock.tcl`` feeds each clock branch
+whose sinks all sit in a pin channel from a buffer in the side channel beside it, moves branches
+with sinks on both sides to the stack's north edge, and places the moved cells legally before
+repair. ``flow/das_group/route.tcl`` lowers the global router's reserve for the partition to 0.50
+on Metal2, 0.30 on Metal3 and 0.05 above.
+
+Result
+------
+
+The runs of this round are listed below. Runs 1 to 4 were stopped in global routing while still
+overflowing, and their overflow is from separate 10-iteration sessions on the same database.
+
+===== ============================================= ========== ===================== =========
+Run   Change                                        Placed WNS Tree setup/hold fast  Overflow
+===== ============================================= ========== ===================== =========
+1     echo control and bank selects moved           +0.433     +0.122 / +0.044       1,398
+2     buffers at the side channels, clock moves     +0.472     +0.169 / +0.029       694
+3     scan hops, wider clock moves                  +0.544     +0.022 / -0.222       416
+4     clock cells placed legally before repair      +0.482     -0.054 / -0.184       695
+5     router reserve of ``route.tcl``               +0.482     -0.054 / -0.184       0
+===== ============================================= ========== ===================== =========
+
+Run 5 is the committed state. Its global route finished with no overflow after 12 extra
+iterations in 297 s, and antenna repair ended at 0 violations. The report lines at global route::
+
+    setup WNS slow    -0.105 ns
+    setup TNS slow    -0.270 ns
+    hold WNS fast     -0.218 ns
+
+The setup misses are the ``row_out`` outputs, and the hold misses the echo input registers
+(``write_data[48]`` to ``[52]``). The moved clock branches spread the register clock arrival at the
+fast corner to 1.115 to 1.792 ns, against a skew of 0.260 ns before, so the echo input registers
+clock late and the mean arrival that the port budgets count from has moved. The repair in
+``clock.tcl`` ended at +0.050 ns of hold against ``flow.sdc`` while the stage report, which reads
+the functional and scan constraints, shows -0.184 ns, and the cause of that difference was not
+found. Detailed routing was not started.
+
+The next run keeps run 2's milder clock moves with the router reserve of ``route.tcl``, which has
+not been tried, and balances the moved branches against the rest of the tree.

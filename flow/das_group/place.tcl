@@ -13,8 +13,11 @@ source $::env(PROJECT_ROOT)/scripts/scan_stitch.tcl
 # the multipliers in the north. Each bit's mux and registers are moved to the
 # middle of the pair's channel, between the bit's two output pins, so that the
 # long wire north follows the registers. The buffers that global placement
-# put on the registers' outputs are replaced by one buffer a bit among its
-# loads, so that a single wire a bit crosses the upper macros.
+# put on the registers' outputs are replaced by one buffer a bit, placed at
+# the north end of the side channel on the register's side of the stack. The
+# wire then runs along the pin channel and up the side channel, which is the
+# only way past the upper macros, and the router finds it within the net's
+# box.
 
 # Tie cells that hold only this instance's pins (the reset of a register
 # without one)
@@ -32,6 +35,23 @@ proc tie_cells {inst} {
     }
   }
   return $ties
+}
+
+# Lay cells in rows from a corner of a box (dbu), every other row, so that
+# legalization moves them little
+proc pack_cells {cells left bottom right} {
+  set pitch [dbu 3.78]
+  set x $left
+  set y $bottom
+  foreach cell $cells {
+    set width [[$cell getMaster] getWidth]
+    if {$x + $width > $right} {
+      set x $left
+      set y [expr {$y + 2 * $pitch}]
+    }
+    $cell setLocation $x $y
+    set x [expr {$x + $width}]
+  }
 }
 
 set memory_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -104,18 +124,17 @@ foreach buffer [lreverse $buffers] {
 }
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set block [ord::get_db_block]
+set upper_low  [[find_macro $memory_master "*u_even_high*"] getBBox]
+set upper_high [[find_macro $memory_master "*u_odd_high*"] getBBox]
+set stack_middle [expr {([$upper_high xMin] + [$upper_high xMax]) / 2}]
+set far_buffers {}
 set index 0
 foreach register $registers {
   set near [[$register findITerm Q] getNet]
   set loads {}
-  set x 0
-  set y 0
   foreach load [$near getITerms] {
     if {[$load isInputSignal]} {
-      lassign [$load getAvgXY] found load_x load_y
       lappend loads $load
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
     }
   }
   if {![llength $loads]} {
@@ -129,11 +148,131 @@ foreach register $registers {
   }
   [$buffer findITerm A] connect $near
   [$buffer findITerm X] connect $far
-  $buffer setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
   $buffer setPlacementStatus PLACED
+  lappend far_buffers [list [[$register getBBox] xMin] $buffer]
   incr index
 }
-puts "place: $moved read-path cells moved into the pin channels, $removed buffers after them replaced by $index"
+
+# The west side channel also carries the echo-store control, so it takes
+# fifteen thirty-seconds of the bits.
+set far_buffers [lmap entry [lsort -integer -index 0 $far_buffers] {lindex $entry 1}]
+set west_count [expr {[llength $far_buffers] * 15 / 32}]
+set west_buffers [lrange $far_buffers 0 [expr {$west_count - 1}]]
+set east_buffers [lrange $far_buffers $west_count end]
+set mouth_bottom [expr {[$upper_high yMax] + [dbu 8]}]
+set core_left  [dbu [lindex [core_box] 0]]
+set core_right [dbu [lindex [core_box] 2]]
+pack_cells $west_buffers [expr {$core_left + [dbu 4]}] $mouth_bottom [expr {[$upper_high xMin] - [dbu 12]}]
+pack_cells $east_buffers [expr {[$upper_high xMax] + [dbu 12]}] $mouth_bottom [expr {$core_right - [dbu 4]}]
+puts "place: $moved read-path cells moved into the pin channels, $removed buffers after them replaced by\
+  [llength $west_buffers] west and [llength $east_buffers] east"
+
+# ----------------------------------------------------------------------------
+# Channel control
+# ----------------------------------------------------------------------------
+# Metal1 to Metal3 stop at a macro and Metal4 has no gap over it, so a net
+# from a pin channel to the north half runs round the pair through a side
+# channel. Global placement sees no macro and leaves channel logic just north
+# of the upper pair, 370 um from either side channel. The bank selects of
+# each half are therefore put in the middle of their own channel, and the
+# echo-store control, which drives both channels' address pins, goes into the
+# west side channel beside the upper channel.
+
+set channel_cells(0) {}
+set channel_cells(1) {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_select/bank_odd_s2\\?\[(\d)\\?\]} $name -> bit]} {
+    lappend channel_cells([expr {$bit / 2}]) $inst
+  }
+}
+foreach half {0 1} {lower upper} {u_even_low u_odd_low u_even_high u_odd_high} {
+  set below [[find_macro $memory_master "*$lower*"] getBBox]
+  set above [[find_macro $memory_master "*$upper*"] getBBox]
+  set x [expr {([$below xMin] + [$below xMax]) / 2}]
+  set y [expr {([$below yMax] + [$above yMin]) / 2}]
+  pack_cells $channel_cells($half) $x $y [expr {$x + [dbu 30]}]
+}
+
+set control {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![regexp {^u_echo_store/[^/]+$} $name] || [string match u_echo_store/write_data* $name]} {
+    continue
+  }
+  # Buffers that global placement left near the memories stay there.
+  set buffer [string match *_buf_* [[$inst getMaster] getName]]
+  if {!$buffer || [[$inst getBBox] yMin] > [$upper_high yMax]} {
+    lappend control $inst
+  }
+}
+set side_left  [expr {$core_left + [dbu 4]}]
+set side_right [expr {[$upper_low xMin] - [dbu 6]}]
+set control_bottom [expr {([$upper_low yMax] + [$upper_high yMin]) / 2 - [dbu 40]}]
+pack_cells $control $side_left $control_bottom $side_right
+puts "place: [llength $channel_cells(0)] and [llength $channel_cells(1)] bank-select cells into their channels,\
+  [llength $control] echo-store control cells beside the upper channel"
+
+# Buffers whose loads all sit in one pin channel are moved to the middle of
+# those loads, innermost first, so that no buffer north of the stack feeds a
+# channel. Port buffers stay at their pins.
+set channels {}
+foreach {lower upper} {u_even_low u_odd_low u_even_high u_odd_high} {
+  set below [[find_macro $memory_master "*$lower*"] getBBox]
+  set above [[find_macro $memory_master "*$upper*"] getBBox]
+  lappend channels [list [$below xMin] [$below yMax] [$below xMax] [$above yMin]]
+}
+
+proc channel_of {x y channels} {
+  foreach channel $channels {
+    lassign $channel left bottom right top
+    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+      return $channel
+    }
+  }
+  return ""
+}
+
+set pulled 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match *_buf_* [[$inst getMaster] getName]] || [string match sample_buffer_* [$inst getName]]} {
+      continue
+    }
+    set input  [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"
+        || [llength [[$input getNet] getBTerms]] || [llength [[$output getNet] getBTerms]]} {
+      continue
+    }
+    set home ""
+    set count 0
+    set x 0
+    set y 0
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found load_x load_y
+      set channel [channel_of $load_x $load_y $channels]
+      if {$channel eq "" || ($home ne "" && $channel ne $home)} {
+        set home ""
+        break
+      }
+      set home $channel
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr count
+    }
+    set box [$inst getBBox]
+    if {$home eq "" || [channel_of [$box xMin] [$box yMin] $channels] eq $home} {
+      continue
+    }
+    $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    incr pulled
+  }
+}
+puts "place: $pulled buffers moved to their loads in a pin channel"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -144,3 +283,51 @@ for {set chain 0} {$chain < 4} {incr chain} {
   lappend chain_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 scan_stitch clk_core scan_en $chain_ports 500 $::env(REPORTS_DIR)/scan_chains.txt
+
+# Scan hops across the stack
+# A chain steps between the north half and the pin channels a few times. Each
+# such hop gets a buffer at the north end of the side channel on the channel
+# side, so that its wire can be found round the macros.
+set north_edge [expr {[$upper_high yMax] + [dbu 8]}]
+set scan_master [[ord::get_db] findMaster sg13g2_buf_2]
+set hops 0
+foreach inst [$block getInsts] {
+  set data [$inst findITerm SCD]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach pin [[$data getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set ends {}
+  foreach cell [list $inst $driver] {
+    set box [$cell getBBox]
+    lappend ends [list [$box xMin] [expr {[$box yMin] > [$upper_high yMax]}]]
+  }
+  lassign $ends flop_end driver_end
+  if {[lindex $flop_end 1] == [lindex $driver_end 1]} {
+    continue
+  }
+  set south_x [expr {[lindex $flop_end 1] ? [lindex $driver_end 0] : [lindex $flop_end 0]}]
+  if {$south_x < $stack_middle} {
+    set x [expr {($core_left + [$upper_high xMin]) / 2}]
+  } else {
+    set x [expr {([$upper_high xMax] + $core_right) / 2}]
+  }
+  set net [odb::dbNet_create $block "scan_hop_$hops"]
+  set buffer [odb::dbInst_create $block $scan_master "scan_hop_buffer_$hops"]
+  [$buffer findITerm A] connect [$data getNet]
+  $data disconnect
+  $data connect $net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $north_edge
+  $buffer setPlacementStatus PLACED
+  incr hops
+}
+puts "place: $hops scan hops across the stack buffered at the side channels"
