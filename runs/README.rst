@@ -20,7 +20,7 @@ das_group   d3a4be2  placement     +0.575    0.000     -0.575   not run   n/a   
 das_top     d3a4be2  placement     -0.093    -0.093    +0.015   not run   n/a   480,480       `top_placement`_
 das_group   edf97ae  clock tree    +0.287    0.000     +0.026   not run   n/a   331,400       `group_route`_
 das_group   edf97ae  global route  n/a       n/a       n/a      3,050     n/a   n/a           `group_route`_
-das_group   (next)   global route  -0.105    -0.270    -0.218   0         n/a   n/a           `group_route`_
+das_group   be73ca5  global route  -0.105    -0.270    -0.218   0         n/a   n/a           `group_route`_
 =========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 The first row is a trial global route on the placed partition at the planned width of 900 um,

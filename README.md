@@ -25,7 +25,7 @@ derates and the setup uncertainty, and is an estimate: no level has been routed 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | placed WNS +0.575 ns (das_group), -0.093 ns (das_top) | [runs](runs/README.rst), commit d3a4be2 |
+| Core clock | 115 MHz (8.695 ns) | placed WNS +0.482 ns (das_group, commit be73ca5), -0.093 ns (das_top, commit d3a4be2) | [runs](runs/README.rst) |
 | Placed slack | within 5% of the period (-0.43 ns) | met at both levels | same |
 | Transmit and register clocks | 150 MHz, 25 MHz | placed WNS +1.655 ns, +19.50 ns | [top placement](runs/top_placement.rst) |
 | Window time | at most 50,000 cycles at two depths per read | 37,142 cycles | bench `test=workload`, CI run of commit 523a02e |
@@ -53,10 +53,10 @@ and `make signoff` fails with a message saying so. RTL freeze has not been decla
 
 Known open points:
 
-- The partition's clock tree meets timing, but its global route overflows by 3,050 over the upper
-  macro pair, where nets of the upper pin channel cross the macro
-  ([record](runs/group_route_trial.rst)). The floorplan must keep those nets in the channel or
-  lead them out by the side channels before the partition can be routed.
+- The partition's global route first overflowed by 3,050 over the upper macro pair. With the
+  pin-channel nets led out by the side channels it routes globally with no overflow, but the moved
+  clock branches widen the skew, so at global route setup is -0.105 ns and fast-corner hold
+  -0.218 ns ([record](runs/group_route_trial.rst)). Detailed routing has not been run.
 - The kit's Liberty for the SRAM macro gives the read-data output limit as 6.4e-14 in pF units.
   The flow uses a copy with 0.064 pF (`build/platform/lib`, made by the Makefile), and sign-off's
   electrical check will need a `[[timing.macro_pin]]` entry for those pins.
