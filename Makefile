@@ -73,13 +73,18 @@ GROUP         := $(BUILD)/das_group
 GROUP_STAMPS  := $(GROUP)/stamps
 GROUP_RESULTS := $(GROUP)/results/ihp-sg13g2/das_group/base
 GROUP_REPORTS := $(GROUP)/reports
-GROUP_VIEWS   := $(GROUP)/views
+GROUP_VIEWS   ?= $(GROUP)/views
+GROUP_VIEW_STAMPS := $(GROUP_VIEWS)/stamps
 GROUP_TIMES   := $(GROUP)/stage_times.txt
 GROUP_CONFIG  := flow/das_group/config.mk
 # The flow's steps are separate goals of one call, which a parallel make would
 # start together, so the call runs them one at a time.
 GROUP_ORFS    := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(CURDIR)/$(GROUP_CONFIG) WORK_HOME=$(GROUP) NUM_CORES=$(NUM_CORES)
+# From the clock tree on, the flow reads layout.mk, which adds to config.mk.
+GROUP_LAYOUT  := flow/das_group/layout.mk
+GROUP_ORFS_LAYOUT := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(CURDIR)/$(GROUP_LAYOUT) WORK_HOME=$(GROUP) NUM_CORES=$(NUM_CORES)
 
 GROUP_SYNTH_INPUTS     := $(GROUP_SOURCES) designs/das_group.json flow/das_group/sources.mk $(GROUP_CONFIG) \
                           flow/das_group/flow.sdc constraints/das_group_func.sdc \
@@ -90,7 +95,7 @@ GROUP_FLOORPLAN_INPUTS := flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/fa
 GROUP_GLOBAL_INPUTS    := flow/das_group/place.tcl
 GROUP_DETAIL_INPUTS    := flow/das_group/resize.tcl
 GROUP_VIEW_INPUTS      := flow/lib/abstract.tcl
-GROUP_CLOCK_INPUTS     := flow/das_group/clock.tcl
+GROUP_CLOCK_INPUTS     := $(GROUP_LAYOUT) flow/das_group/clock_taps.tcl flow/das_group/clock.tcl
 GROUP_ROUTE_INPUTS     := flow/das_group/route.tcl
 GROUP_DRT_INPUTS       :=
 GROUP_FINAL_INPUTS     :=
@@ -99,17 +104,42 @@ GROUP_SYNTH_KEY     := $(call key,,$(GROUP_SYNTH_INPUTS))
 GROUP_FLOORPLAN_KEY := $(call key,$(GROUP_SYNTH_KEY),$(GROUP_FLOORPLAN_INPUTS))
 GROUP_GLOBAL_KEY    := $(call key,$(GROUP_FLOORPLAN_KEY),$(GROUP_GLOBAL_INPUTS))
 GROUP_DETAIL_KEY    := $(call key,$(GROUP_GLOBAL_KEY),$(GROUP_DETAIL_INPUTS))
-GROUP_VIEW_KEY      := $(call key,$(GROUP_DETAIL_KEY),$(GROUP_VIEW_INPUTS))
 GROUP_CLOCK_KEY     := $(call key,$(GROUP_DETAIL_KEY),$(GROUP_CLOCK_INPUTS))
 GROUP_ROUTE_KEY     := $(call key,$(GROUP_CLOCK_KEY),$(GROUP_ROUTE_INPUTS))
 GROUP_DRT_KEY       := $(call key,$(GROUP_ROUTE_KEY),$(GROUP_DRT_INPUTS))
 GROUP_FINAL_KEY     := $(call key,$(GROUP_DRT_KEY),$(GROUP_FINAL_INPUTS))
 
+# The views come from the final database and its extracted parasitics. CI
+# takes them from the placed database (GROUP_VIEW_STAGE=place), where they
+# serve the top's synthesis only, and a trial of the top can take them from
+# the clock tree (GROUP_VIEW_STAGE=clock, with its own GROUP_VIEWS folder).
+GROUP_VIEW_STAGE ?= final
+ifeq ($(GROUP_VIEW_STAGE),place)
+GROUP_VIEW_FROM     := $(GROUP_DETAIL_KEY)
+GROUP_VIEW_SOURCE   := $(GROUP_STAMPS)/detail.$(GROUP_DETAIL_KEY)
+GROUP_VIEW_DATABASE := 3_place.odb
+GROUP_VIEW_SPEF     :=
+GROUP_VIEW_TREE     := 0
+else ifeq ($(GROUP_VIEW_STAGE),clock)
+GROUP_VIEW_FROM     := $(GROUP_CLOCK_KEY)
+GROUP_VIEW_SOURCE   := $(GROUP_STAMPS)/clock.$(GROUP_CLOCK_KEY)
+GROUP_VIEW_DATABASE := 4_cts.odb
+GROUP_VIEW_SPEF     :=
+GROUP_VIEW_TREE     := 1
+else
+GROUP_VIEW_FROM     := $(GROUP_FINAL_KEY)
+GROUP_VIEW_SOURCE   := $(GROUP_STAMPS)/final.$(GROUP_FINAL_KEY)
+GROUP_VIEW_DATABASE := 6_final.odb
+GROUP_VIEW_SPEF     := $(GROUP_RESULTS)/6_final.spef
+GROUP_VIEW_TREE     := 1
+endif
+GROUP_VIEW_KEY      := $(call key,$(GROUP_VIEW_FROM) $(GROUP_VIEW_STAGE),$(GROUP_VIEW_INPUTS))
+
 GROUP_SYNTH     := $(GROUP_STAMPS)/synth.$(GROUP_SYNTH_KEY)
 GROUP_FLOORPLAN := $(GROUP_STAMPS)/floorplan.$(GROUP_FLOORPLAN_KEY)
 GROUP_GLOBAL    := $(GROUP_STAMPS)/global.$(GROUP_GLOBAL_KEY)
 GROUP_DETAIL    := $(GROUP_STAMPS)/detail.$(GROUP_DETAIL_KEY)
-GROUP_VIEW      := $(GROUP_STAMPS)/views.$(GROUP_VIEW_KEY)
+GROUP_VIEW      := $(GROUP_VIEW_STAMPS)/views.$(GROUP_VIEW_KEY)
 GROUP_CLOCK     := $(GROUP_STAMPS)/clock.$(GROUP_CLOCK_KEY)
 GROUP_ROUTE     := $(GROUP_STAMPS)/route.$(GROUP_ROUTE_KEY)
 GROUP_DRT       := $(GROUP_STAMPS)/drt.$(GROUP_DRT_KEY)
@@ -128,7 +158,7 @@ group_report = REPORT_DATABASE=$(GROUP_RESULTS)/$(1) REPORT_PARASITICS="$(2)" PL
                  PROJECT_ROOT=$(CURDIR) REPORT_LIBERTY_SLOW="$(GROUP_LIBERTY_slow)" \
                  REPORT_LIBERTY_FAST="$(GROUP_LIBERTY_fast)" \
                  REPORT_SDC="constraints/das_group_func.sdc constraints/das_group_scan.sdc" \
-                 $(OPENROAD) flow/das_group/report.tcl > $(GROUP_REPORTS)/$(3) 2>&1 \
+                 $(OPENROAD) flow/lib/report.tcl > $(GROUP_REPORTS)/$(3) 2>&1 \
                  || { tail -20 $(GROUP_REPORTS)/$(3); exit 1; }; head -8 $(GROUP_REPORTS)/$(3)
 
 .PHONY: das_group das_group_ci das_group_synth das_group_floorplan das_group_place \
@@ -179,23 +209,24 @@ $(GROUP_DETAIL): | $(GROUP_GLOBAL)
 	@$(stamp)
 
 # Abstract: the LEF, then one timing view per corner, each in its own session
-$(GROUP_VIEW): | $(GROUP_DETAIL)
-	@mkdir -p $(GROUP_VIEWS)
-	VIEW_DATABASE=$(GROUP_RESULTS)/3_place.odb VIEW_CORNER=lef VIEW_OUTPUT=$(GROUP_VIEWS)/das_group.lef \
-	  $(OPENROAD) flow/lib/abstract.tcl > $(GROUP)/views_lef.log 2>&1
+$(GROUP_VIEW): | $(GROUP_VIEW_SOURCE)
+	@mkdir -p $(GROUP_VIEWS) $(@D)
+	VIEW_DATABASE=$(GROUP_RESULTS)/$(GROUP_VIEW_DATABASE) VIEW_CORNER=lef VIEW_OUTPUT=$(GROUP_VIEWS)/das_group.lef \
+	  $(OPENROAD) flow/lib/abstract.tcl > $(GROUP_VIEWS)/lef.log 2>&1
 	$(foreach corner,slow typ fast,\
-	  SECONDS=0; VIEW_DATABASE=$(GROUP_RESULTS)/3_place.odb VIEW_CORNER=$(corner) \
+	  SECONDS=0; VIEW_DATABASE=$(GROUP_RESULTS)/$(GROUP_VIEW_DATABASE) VIEW_CORNER=$(corner) \
+	    VIEW_SPEF="$(GROUP_VIEW_SPEF)" VIEW_TREE=$(GROUP_VIEW_TREE) \
 	    VIEW_LIBERTY="$(GROUP_LIBERTY_$(corner))" VIEW_SDC=flow/das_group/flow.sdc \
 	    VIEW_OUTPUT=$(GROUP_VIEWS)/das_group_$(corner).lib PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
-	    $(OPENROAD) flow/lib/abstract.tcl > $(GROUP)/views_$(corner).log 2>&1 \
-	    || { tail -30 $(GROUP)/views_$(corner).log; exit 1; }; \
+	    $(OPENROAD) flow/lib/abstract.tcl > $(GROUP_VIEWS)/$(corner).log 2>&1 \
+	    || { tail -30 $(GROUP_VIEWS)/$(corner).log; exit 1; }; \
 	  echo "abstract $(corner) $$SECONDS s" >> $(GROUP_TIMES);)
 	@$(stamp)
 
 # Clock tree, then repair against the tree at both corners, with insertion
 # delay and skew of each corner in its own session
 $(GROUP_CLOCK): | $(GROUP_DETAIL)
-	SECONDS=0; $(GROUP_ORFS) do-4_1_cts do-4_cts \
+	SECONDS=0; $(GROUP_ORFS_LAYOUT) do-4_1_cts do-4_cts \
 	  > $(GROUP)/clock.log 2>&1 || { tail -30 $(GROUP)/clock.log; exit 1; }; echo "clock tree $$SECONDS s" >> $(GROUP_TIMES)
 	$(call group_report,4_cts.odb,placement,clock_timing.txt)
 	scripts/clock_report.sh -o $(GROUP_REPORTS)/clock das_group $(GROUP_RESULTS)/4_cts.odb
@@ -203,7 +234,7 @@ $(GROUP_CLOCK): | $(GROUP_DETAIL)
 
 # Global route with repair and antenna diodes. Overflow stops the stage.
 $(GROUP_ROUTE): | $(GROUP_CLOCK)
-	SECONDS=0; $(GROUP_ORFS) do-5_1_grt \
+	SECONDS=0; $(GROUP_ORFS_LAYOUT) do-5_1_grt \
 	  > $(GROUP)/route.log 2>&1 || { grep -E 'GRT-|overflow' $(GROUP)/route.log | tail -30; exit 1; }; \
 	  echo "global route $$SECONDS s" >> $(GROUP_TIMES)
 	$(call group_report,5_1_grt.odb,global_routing,route_timing.txt)
@@ -211,13 +242,13 @@ $(GROUP_ROUTE): | $(GROUP_CLOCK)
 
 # Detailed route with antenna repair, then fill cells
 $(GROUP_DRT): | $(GROUP_ROUTE)
-	SECONDS=0; $(GROUP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	SECONDS=0; $(GROUP_ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(GROUP)/drt.log 2>&1 || { tail -30 $(GROUP)/drt.log; exit 1; }; echo "detailed route $$SECONDS s" >> $(GROUP_TIMES)
 	@$(stamp)
 
 # Final database, extraction and GDS
 $(GROUP_FINAL): | $(GROUP_DRT)
-	SECONDS=0; $(GROUP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	SECONDS=0; $(GROUP_ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(GROUP)/final.log 2>&1 || { tail -30 $(GROUP)/final.log; exit 1; }; echo "final and GDS $$SECONDS s" >> $(GROUP_TIMES)
 	$(call group_report,6_final.odb,$(GROUP_RESULTS)/6_final.spef $(GROUP_RESULTS)/6_final.spef,final_timing.txt)
 	@$(stamp)
@@ -249,7 +280,7 @@ das_group_clean:
 # stands last, because make expands the stage stamps in a rule's
 # prerequisites when it reads the rule.
 
-.PHONY: ci ci_top_function ci_group_function ci_group_early ci_top_early
+.PHONY: ci ci_top_function ci_group_function ci_group_early ci_top_early ci_top_early_run
 
 ci: ci_top_function ci_group_function das_group_check_global ci_group_early ci_top_early
 	@echo "CI: all checks passed"
@@ -263,7 +294,12 @@ ci_group_function:
 ci_group_early: $(GROUP_GLOBAL)
 	signoff run signoff/das_group.toml --early $(GROUP_RESULTS)/3_3_place_gp.odb --out $(CI)/das_group_early
 
-ci_top_early: $(TOP_SYNTH)
+# The top's synthesis reads the partition's views from its placed database.
+# The partition is placed first, so that the second make finds it done.
+ci_top_early: $(GROUP_DETAIL)
+	$(MAKE) --no-print-directory ci_top_early_run GROUP_VIEW_STAGE=place
+
+ci_top_early_run: $(TOP_SYNTH)
 	signoff run signoff/das_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/das_top_early
 
 # Routing, GDS and the full sign-off runs are not written yet

@@ -2,7 +2,7 @@
 # top.mk  Flow targets of the top level, through placement
 # ============================================================================
 
-TOP          := $(BUILD)/das_top
+TOP          ?= $(BUILD)/das_top
 TOP_STAMPS   := $(TOP)/stamps
 TOP_RESULTS  := $(TOP)/results/ihp-sg13g2/das_top/base
 TOP_PLACED   := $(TOP_RESULTS)/3_6_place_repair_timing.odb
@@ -16,6 +16,11 @@ TOP_ORFS     := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP) \
                   GROUP_VIEWS=$(GROUP_VIEWS) NUM_CORES=$(TOP_CORES)
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_CORES) -exit
+# From the clock tree on, the flow reads layout.mk, which adds to config.mk.
+TOP_LAYOUT   := flow/das_top/layout.mk
+TOP_ORFS_LAYOUT := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+                  DESIGN_CONFIG=$(CURDIR)/$(TOP_LAYOUT) WORK_HOME=$(TOP) \
+                  GROUP_VIEWS=$(GROUP_VIEWS) NUM_CORES=$(TOP_CORES)
 
 TOP_SYNTH_INPUTS     := $(wildcard rtl/*.sv) $(TOP_CONFIG) flow/das_top/outline.tcl \
                         flow/das_top/flow.sdc constraints/das_top_func.sdc \
@@ -30,22 +35,41 @@ TOP_SYNTH_KEY     := $(call key,$(GROUP_VIEW_KEY),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY),$(TOP_FLOORPLAN_INPUTS))
 TOP_GLOBAL_KEY    := $(call key,$(TOP_FLOORPLAN_KEY),$(TOP_GLOBAL_INPUTS))
 TOP_DETAIL_KEY    := $(call key,$(TOP_GLOBAL_KEY),)
+TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY),$(TOP_LAYOUT) flow/das_top/clock.tcl)
+TOP_ROUTE_KEY     := $(call key,$(TOP_CLOCK_KEY),flow/das_top/antenna.tcl)
+TOP_DRT_KEY       := $(call key,$(TOP_ROUTE_KEY),)
+TOP_FINAL_KEY     := $(call key,$(TOP_DRT_KEY),)
 
 TOP_SYNTH     := $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN := $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
 TOP_GLOBAL    := $(TOP_STAMPS)/global.$(TOP_GLOBAL_KEY)
 TOP_DETAIL    := $(TOP_STAMPS)/detail.$(TOP_DETAIL_KEY)
+TOP_CLOCK     := $(TOP_STAMPS)/clock.$(TOP_CLOCK_KEY)
+TOP_ROUTE     := $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
+TOP_DRT       := $(TOP_STAMPS)/drt.$(TOP_DRT_KEY)
+TOP_FINAL     := $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 
 # Liberty of each corner: standard cells, macro and partition
 TOP_LIBERTY_slow := $(GROUP_LIBERTY_slow) $(GROUP_VIEWS)/das_group_slow.lib
 TOP_LIBERTY_fast := $(GROUP_LIBERTY_fast) $(GROUP_VIEWS)/das_group_fast.lib
 
+# Stage report: slack, hold and area with propagated clocks
+top_report = REPORT_DATABASE=$(TOP_RESULTS)/$(1) REPORT_PARASITICS="$(2)" PLATFORM_DIR=$(KIT) \
+               PROJECT_ROOT=$(CURDIR) REPORT_LIBERTY_SLOW="$(TOP_LIBERTY_slow)" \
+               REPORT_LIBERTY_FAST="$(TOP_LIBERTY_fast)" \
+               REPORT_SDC="constraints/das_top_func.sdc constraints/das_top_scan.sdc" \
+               $(TOP_OPENROAD) flow/lib/report.tcl > $(TOP_REPORTS)/$(3) 2>&1 \
+               || { tail -20 $(TOP_REPORTS)/$(3); exit 1; }; head -8 $(TOP_REPORTS)/$(3)
+
 .PHONY: das_top_synth das_top_floorplan das_top_place das_top_pin_order das_top_early \
-        das_top_clean
+        das_top_clean das_top_clock das_top_route das_top_final
 
 das_top_synth: $(TOP_SYNTH)
 das_top_floorplan: $(TOP_FLOORPLAN)
 das_top_place: $(TOP_DETAIL)
+das_top_clock: $(TOP_CLOCK)
+das_top_route: $(TOP_ROUTE)
+das_top_final: $(TOP_FINAL)
 
 # Synthesis against the partition's abstract, with the cell count by unit
 $(TOP_SYNTH): | $(MEMORY_LIBS) $(GROUP_VIEW)
@@ -85,6 +109,37 @@ $(TOP_DETAIL): | $(TOP_GLOBAL)
 	  TIMING_SDC="constraints/das_top_func.sdc constraints/das_top_scan.sdc" \
 	  $(TOP_OPENROAD) flow/das_top/clock_slack.tcl > $(TOP_REPORTS)/placed_clock_slack.txt
 	@grep -A12 '^group' $(TOP_REPORTS)/placed_clock_slack.txt
+	@$(stamp)
+
+# Clock tree, then repair against the tree at both corners. The tree starts
+# from the database that placement's timing repair wrote.
+$(TOP_CLOCK): | $(TOP_DETAIL)
+	cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb
+	SECONDS=0; $(TOP_ORFS_LAYOUT) do-4_1_cts do-4_cts \
+	  > $(TOP)/clock.log 2>&1 || { tail -30 $(TOP)/clock.log; exit 1; }; echo "clock tree $$SECONDS s" >> $(TOP_TIMES)
+	$(call top_report,4_cts.odb,placement,clock_timing.txt)
+	@$(stamp)
+
+# Antenna diodes at the partitions, global route with repair. Overflow stops
+# the stage.
+$(TOP_ROUTE): | $(TOP_CLOCK)
+	SECONDS=0; $(TOP_ORFS_LAYOUT) do-5_1_grt \
+	  > $(TOP)/route.log 2>&1 || { grep -E 'GRT-|overflow' $(TOP)/route.log | tail -30; exit 1; }; \
+	  echo "global route $$SECONDS s" >> $(TOP_TIMES)
+	$(call top_report,5_1_grt.odb,global_routing,route_timing.txt)
+	@$(stamp)
+
+# Detailed route with antenna repair, then fill cells
+$(TOP_DRT): | $(TOP_ROUTE)
+	SECONDS=0; $(TOP_ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(TOP)/drt.log 2>&1 || { tail -30 $(TOP)/drt.log; exit 1; }; echo "detailed route $$SECONDS s" >> $(TOP_TIMES)
+	@$(stamp)
+
+# Final database, extraction and GDS with the partition's layout
+$(TOP_FINAL): | $(TOP_DRT) $(GROUP_FINAL)
+	SECONDS=0; $(TOP_ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
+	  > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }; echo "final and GDS $$SECONDS s" >> $(TOP_TIMES)
+	$(call top_report,6_final.odb,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef,final_timing.txt)
 	@$(stamp)
 
 # The transmit-bus pin order, written from the floorplan

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl  Timing view or LEF of a placed block
+# abstract.tcl  Timing view or LEF of a block
 # ============================================================================
 
 # One corner is loaded per session, because with several the fast view takes
@@ -17,12 +17,27 @@ foreach library $::env(VIEW_LIBERTY) {
   read_liberty $library
 }
 
-# The constraints skip their input drivers, because write_timing_model would
-# count the driver into every arc.
-set ::writing_views 1
-read_sdc $::env(VIEW_SDC)
+# Parasitics: the extracted SPEF of a routed block, or estimates from placement
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+proc load_parasitics {} {
+  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+load_parasitics
+
+# The constraints skip their input drivers, because write_timing_model would
+# count the driver into every arc. They are read after the parasitics, since
+# the port budgets pick their reference register from the clock arrivals.
+set ::writing_views 1
+set ::clock_tree_built $::env(VIEW_TREE)
+read_sdc $::env(VIEW_SDC)
+if {$::env(VIEW_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+load_parasitics
 
 # The top balances its tree against the latency inside the view.
 set_clock_latency -source 0 [all_clocks]

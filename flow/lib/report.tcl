@@ -12,22 +12,32 @@ foreach library $::env(REPORT_LIBERTY_FAST) {
   read_liberty -corner fast $library
 }
 
+# Parasitics by stage. They are loaded before the constraints, as sign-off
+# loads them, since the port budgets pick their reference register from the
+# clock arrivals at the time the constraints are read, and again after them,
+# since a load set by the constraints is timed wrongly until then.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set parasitics $::env(REPORT_PARASITICS)
+proc load_parasitics {} {
+  global parasitics
+  if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
+    estimate_parasitics -$parasitics
+  } else {
+    foreach corner {slow fast} spef $parasitics {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+load_parasitics
+
 # Port budgets follow the built tree.
 set ::clock_tree_built 1
 foreach sdc $::env(REPORT_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-
-# Parasitics by stage
-source $::env(PLATFORM_DIR)/setRC.tcl
-set parasitics $::env(REPORT_PARASITICS)
-if {$parasitics eq "placement" || $parasitics eq "global_routing"} {
-  estimate_parasitics -$parasitics
-} else {
-  foreach corner {slow fast} spef $parasitics {
-    read_spef -corner $corner $spef
-  }
+load_parasitics
+if {$parasitics ne "placement" && $parasitics ne "global_routing"} {
   set parasitics "extracted"
 }
 
