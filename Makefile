@@ -302,7 +302,34 @@ ci_top_early: $(GROUP_DETAIL)
 ci_top_early_run: $(TOP_SYNTH)
 	signoff run signoff/das_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/das_top_early
 
-# Routing, GDS and the full sign-off runs are not written yet
-signoff:
-	@echo "make signoff: the clock tree, routing and GDS stages do not exist yet" >&2
-	@exit 1
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from its sources to GDS, the sign-off command on each level,
+# and the project's own checks on the final layouts. Each step runs even when
+# one before it failed, and the target fails at the end when any did.
+
+CHECKS   := $(BUILD)/checks
+SIGNOFF  := $(BUILD)/signoff
+FAILURES := $(CHECKS)/failures.txt
+failed    = || echo "$(1)" >> $(FAILURES)
+
+signoff: $(TOP_FINAL)
+	@mkdir -p $(CHECKS); rm -f $(FAILURES)
+	signoff run signoff/das_group.toml $(call failed,signoff run das_group)
+	signoff run signoff/das_top.toml $(call failed,signoff run das_top)
+	scripts/flat_timing.sh $(call failed,flat timing)
+	scripts/clock_report.sh -o $(CHECKS)/clock_das_group das_group $(GROUP_RESULTS)/6_final.odb \
+	  $(SIGNOFF)/das_group/parasitics/slow.spef $(SIGNOFF)/das_group/parasitics/fast.spef \
+	  $(call failed,clock report das_group)
+	scripts/clock_report.sh -o $(CHECKS)/clock_das_top das_top $(TOP_RESULTS)/6_final.odb \
+	  $(CHECKS)/clock_das_group/clock_report.txt \
+	  $(SIGNOFF)/das_top/parasitics/slow.spef $(SIGNOFF)/das_top/parasitics/fast.spef \
+	  $(call failed,clock report das_top)
+	scripts/scan_flush.sh das_group $(call failed,scan flush das_group)
+	scripts/scan_flush.sh das_top $(call failed,scan flush das_top)
+	scripts/reset_xcheck.sh $(call failed,reset X check)
+	CHECK_DATABASE=$(GROUP_RESULTS)/6_final.odb CHECK_CONFIG=$(GROUP_CONFIG) \
+	  $(OPENROAD) scripts/check_floorplan.tcl $(call failed,floorplan das_group)
+	@if [ -s $(FAILURES) ]; then echo "make signoff: failed:"; cat $(FAILURES); exit 1; fi
+	@echo "make signoff: every step passed"

@@ -7,6 +7,9 @@
 # the antenna rule inside the layout while the top's own check passes. Each
 # such gate gets a diode beside it before global routing.
 
+# The flow sources this file inside a procedure, so the variables that the
+# procedure below reads are global.
+global block diode count
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode eq "NULL"} {
