@@ -93,6 +93,15 @@ driver    = "sg13g2_buf_2"
 load_ff   = 25
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["bc_index[10]", "test_mode"]
+reason = "bc_index[10] selects nothing inside a partition, whose bank address takes bits 9 to 0; test_mode has no load here, since the clock gates take scan_en and the reset arrives synchronized from the top. Both stay as pins so that every copy meets the top's buses."
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

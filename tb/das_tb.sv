@@ -14,9 +14,19 @@ module das_tb;
   logic clk_core   = 1'b0;
   logic clk_tx     = 1'b0;
   logic clk_reg    = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_tx_n   = 1'b0;
-  logic rst_reg_n  = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_tx_n   = 1'b1;
+  logic rst_reg_n  = 1'b1;
+
+  // The resets fall just after time 0, so that the asynchronous clears act
+  // on an edge before the first clock edge, whatever state the registers
+  // start in.
+  initial begin
+    #(0.1);
+    rst_core_n = 1'b0;
+    rst_tx_n   = 1'b0;
+    rst_reg_n  = 1'b0;
+  end
 
   localparam real TX_PERIOD_NS  = 6.666;
   localparam real REG_PERIOD_NS = 40.0;
@@ -149,22 +159,32 @@ module das_tb;
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
-  echo_source u_echo0 (.clk(clk_core), .cycle(cycle), .check(checks_on), .start(sync_tx_go),
+  // The sources and sinks ignore the chip's outputs until the core reset has
+  // acted at a clock edge, since the registers behind them start unknown.
+  logic started;
+  logic right_valid;
+  logic beam_seen;
+
+  assign started     = sync_tx_go & rst_core_n;
+  assign right_valid = exch_out_valid & rst_core_n;
+  assign beam_seen   = beam_valid & rst_core_n;
+
+  echo_source u_echo0 (.clk(clk_core), .cycle(cycle), .check(checks_on), .start(started),
                        .data(echo0_data), .valid(echo0_valid), .ready(echo0_ready));
-  echo_source u_echo1 (.clk(clk_core), .cycle(cycle), .check(checks_on), .start(sync_tx_go),
+  echo_source u_echo1 (.clk(clk_core), .cycle(cycle), .check(checks_on), .start(started),
                        .data(echo1_data), .valid(echo1_valid), .ready(echo1_ready));
-  echo_source u_echo2 (.clk(clk_core), .cycle(cycle), .check(checks_on), .start(sync_tx_go),
+  echo_source u_echo2 (.clk(clk_core), .cycle(cycle), .check(checks_on), .start(started),
                        .data(echo2_data), .valid(echo2_valid), .ready(echo2_ready));
-  echo_source u_echo3 (.clk(clk_core), .cycle(cycle), .check(checks_on), .start(sync_tx_go),
+  echo_source u_echo3 (.clk(clk_core), .cycle(cycle), .check(checks_on), .start(started),
                        .data(echo3_data), .valid(echo3_valid), .ready(echo3_ready));
 
-  link_source u_left (.clk(clk_core), .cycle(cycle), .start(sync_tx_go),
+  link_source u_left (.clk(clk_core), .cycle(cycle), .start(started),
                       .data(exch_in_data), .valid(exch_in_valid), .ready(exch_in_ready));
 
   stream_sink u_right (.clk(clk_core), .cycle(cycle), .check(checks_on),
-                       .data(exch_out_data), .valid(exch_out_valid), .ready(exch_out_ready));
+                       .data(exch_out_data), .valid(right_valid), .ready(exch_out_ready));
   stream_sink u_beam (.clk(clk_core), .cycle(cycle), .check(checks_on),
-                      .data(beam_data), .valid(beam_valid), .ready(beam_ready));
+                      .data(beam_data), .valid(beam_seen), .ready(beam_ready));
 
   // ==========================================================================
   // Run state and verdict

@@ -10,3 +10,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Every clock pin south of the macro stack's top edge is led down a side
 # channel by taps placed before the tree is built.
 export PRE_CTS_TCL = $(GROUP_DIR)/clock_taps.tcl
+
+# Repair margins
+# Sign-off extracts the slow corner at the maximum RC, above the flow's
+# estimates, so the first routed partition missed setup by 0.28 ns on the echo
+# control and the slew limit of the macros' address pins. Repair after global
+# routing aims inside the limits by these margins.
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN        = 30
+export CAP_MARGIN         = 30

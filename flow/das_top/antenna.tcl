@@ -26,6 +26,19 @@ proc add_diode {net x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Nets whose every pin is a partition pin
+proc partition_to_partition {net} {
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "das_group"} {
     continue
@@ -36,8 +49,13 @@ foreach partition [$block getInsts] {
       continue
     }
 
-    # Partition inputs
+    # Partition inputs. A chain net from one copy to the next crosses only
+    # its channel on Metal3 and gets no diode, since the channel holds no
+    # cells and the wire is too short to break the ratio.
     if {[$pin isInputSignal]} {
+      if {[partition_to_partition $net]} {
+        continue
+      }
       lassign [$pin getAvgXY] ok x y
       add_diode $net $x $y
       continue

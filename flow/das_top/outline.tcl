@@ -4,7 +4,8 @@
 
 # The die follows from the partition outline. Four copies stand side by side
 # with plain channels between them. A strip on each side carries the chains
-# into group 0 and out of group 3, a strip along the south edge holds the echo
+# into group 0 and out of group 3 (96 nets up to the band, on Metal2, Metal4
+# and TopMetal1), a strip along the south edge holds the echo
 # port buffers, and the band along the north edge holds the top's macros and
 # logic. Each margin is a whole number of sites (0.48 um) or rows (3.78 um).
 
@@ -27,7 +28,7 @@ if {$group_width eq ""} {
 
 set groups    4
 set channel   38.40
-set side      28.80
+set side      57.60
 set south     37.80
 set die_width [expr {2 * $side + $groups * $group_width + ($groups - 1) * $channel}]
 
