@@ -253,6 +253,20 @@ $(GROUP_FINAL): | $(GROUP_DRT)
 	$(call group_report,6_final.odb,$(GROUP_RESULTS)/6_final.spef $(GROUP_RESULTS)/6_final.spef,final_timing.txt)
 	@$(stamp)
 
+# Hand-off views: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
+GROUP_HANDOFF := $(BUILD)/handoff/das_group
+
+.PHONY: das_group_handoff
+das_group_handoff: $(GROUP_VIEW)
+	@mkdir -p $(GROUP_HANDOFF)
+	cp $(GROUP_RESULTS)/6_final.gds $(GROUP_HANDOFF)/das_group.gds
+	cp $(GROUP_RESULTS)/6_final.v $(GROUP_HANDOFF)/das_group.v
+	cp $(GROUP_RESULTS)/6_final.spef $(GROUP_HANDOFF)/das_group.spef
+	cp $(GROUP_RESULTS)/6_final.sdc $(GROUP_HANDOFF)/das_group.sdc
+	cp $(GROUP_VIEWS)/das_group.lef $(GROUP_VIEWS)/das_group_slow.lib \
+	   $(GROUP_VIEWS)/das_group_typ.lib $(GROUP_VIEWS)/das_group_fast.lib $(GROUP_HANDOFF)/
+	@ls $(GROUP_HANDOFF)
+
 # Floorplan and scan targets on the placed design
 das_group_check_global: $(GROUP_GLOBAL)
 	CHECK_DATABASE=$(GROUP_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=$(GROUP_CONFIG) \
@@ -274,7 +288,8 @@ das_group_clean:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# Function checks of each level, the partition through global placement with
+# Function checks of each level (bench, mutants and, from RTL freeze on,
+# coverage), the partition through global placement with
 # its floorplan check, and the early constraint checks of both levels. The
 # recipes are independent, so `make -j` runs them side by side. This section
 # stands last, because make expands the stage stamps in a rule's
@@ -286,10 +301,10 @@ ci: ci_top_function ci_group_function das_group_check_global ci_group_early ci_t
 	@echo "CI: all checks passed"
 
 ci_top_function:
-	signoff run signoff/das_top.toml --only lock,design,bench,mutants --out $(CI)/das_top
+	signoff run signoff/das_top.toml --only lock,design,bench,mutants,coverage --out $(CI)/das_top
 
 ci_group_function:
-	signoff run signoff/das_group.toml --only lock,design,bench,mutants --out $(CI)/das_group
+	signoff run signoff/das_group.toml --only lock,design,bench,mutants,coverage --out $(CI)/das_group
 
 ci_group_early: $(GROUP_GLOBAL)
 	signoff run signoff/das_group.toml --early $(GROUP_RESULTS)/3_3_place_gp.odb --out $(CI)/das_group_early
@@ -320,11 +335,11 @@ signoff: $(TOP_FINAL)
 	signoff run signoff/das_top.toml $(call failed,signoff run das_top)
 	scripts/flat_timing.sh $(call failed,flat timing)
 	scripts/clock_report.sh -o $(CHECKS)/clock_das_group das_group $(GROUP_RESULTS)/6_final.odb \
-	  $(SIGNOFF)/das_group/parasitics/slow.spef $(SIGNOFF)/das_group/parasitics/fast.spef \
+	  $(SIGNOFF)/das_group/parasitics/slow_1p08V_125C.spef $(SIGNOFF)/das_group/parasitics/fast_1p32V_m40C.spef \
 	  $(call failed,clock report das_group)
 	scripts/clock_report.sh -o $(CHECKS)/clock_das_top das_top $(TOP_RESULTS)/6_final.odb \
 	  $(CHECKS)/clock_das_group/clock_report.txt \
-	  $(SIGNOFF)/das_top/parasitics/slow.spef $(SIGNOFF)/das_top/parasitics/fast.spef \
+	  $(SIGNOFF)/das_top/parasitics/slow_1p08V_125C.spef $(SIGNOFF)/das_top/parasitics/fast_1p32V_m40C.spef \
 	  $(call failed,clock report das_top)
 	scripts/scan_flush.sh das_group $(call failed,scan flush das_group)
 	scripts/scan_flush.sh das_top $(call failed,scan flush das_top)

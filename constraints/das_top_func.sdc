@@ -36,7 +36,11 @@ set_case_analysis 0 [get_ports test_mode]
 # Port environment
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The timing views of the top are written without input drivers, because
+# write_timing_model would count the driver into every arc.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.025 [all_outputs]
 
 set core_outside [at_mean_arrival clk_core]

@@ -7,7 +7,7 @@ Uranophane-DAS integration notes
 Placement in the chip
 =====================
 
-``das_top`` is a rectangular block of 3,936 x 2,460.8 um with its signal pins on all four edges and
+``das_top`` is a rectangular block of 3,993.6 x 2,498.58 um with its signal pins on all four edges and
 its supply on TopMetal2. Exchange input and the transmit bus enter on the west edge, exchange
 output and the transmit bus leave on the east edge, the four echo streams enter on the south edge
 under their partitions, and the beam, register, sync, clock, reset and scan pins stand on the north

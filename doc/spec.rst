@@ -333,7 +333,10 @@ the top's logic and macros.
 The main sizes are derived below. The partition outline was widened from the first estimate of
 900 um to 940.8 um, because about 300 nets (the 256 sample bits with address and control) pass the
 upper macro pair through the two side channels, and at 900 um a trial global route overflowed on
-Metal2 and Metal4 there. The height was cut to keep 52% utilization.
+Metal2 and Metal4 there. The height was cut to keep 52% utilization. The strips west of group 0
+and east of group 3 were widened from 28.8 um to 57.6 um, because the 96 row and drain nets
+into group 0 and out of group 3 run up them to the band, and at 28.8 um the top's first global
+route overflowed there.
 
 ==================================== =========================================================
 Item                                 Size
@@ -343,9 +346,10 @@ partition macros                     4 x 150,102 um2 = 600,410 um2
 partition core at 52%                (298,833 + 600,410) / 0.52 = 1.73 mm2
 partition outline                    940.8 x 1,859.76 um (core 931.2 x 1,844.64 um, 488 rows)
 channels between partitions          38.4 um
-die width                            2 x 28.8 + 4 x 940.8 + 3 x 38.4 = 3,936 um
-die height                           37.8 (south strip) + 1,859.76 + 563.22 (band) = 2,460.8 um
-die                                  3,936 x 2,460.8 um (1.60:1), 9.69 mm2
+side strips                          57.6 um (96 chain nets up to the band)
+die width                            2 x 57.6 + 4 x 940.8 + 3 x 38.4 = 3,993.6 um
+die height                           37.8 (south strip) + 1,859.76 + 601.02 (band) = 2,498.58 um
+die                                  3,993.6 x 2,498.58 um (1.60:1), 9.98 mm2
 ==================================== =========================================================
 
 Inside a partition the four macros stand in the south half, near the echo pins, as two

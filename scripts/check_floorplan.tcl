@@ -18,7 +18,7 @@ set utilization_tolerance 1.5
 
 set memory_master   RM_IHPSG13_1P_512x64_c2_bm_bist
 set pin_keep_out    7.56
-set side_keep_out   1.92
+set side_keep_out   2.16
 set chain_limit     500
 set signal_top      Metal5
 set signal_bottom   Metal2

@@ -19,10 +19,10 @@ out=$root/build/signoff
 output=$root/build/checks/flat_timing
 top_netlist=$out/das_top/layout/final.v
 group_netlist=$out/das_group/layout/final.v
-top_spef_slow=$out/das_top/parasitics/slow.spef
-top_spef_fast=$out/das_top/parasitics/fast.spef
-group_spef_slow=$out/das_group/parasitics/slow.spef
-group_spef_fast=$out/das_group/parasitics/fast.spef
+top_spef_slow=$out/das_top/parasitics/slow_1p08V_125C.spef
+top_spef_fast=$out/das_top/parasitics/fast_1p32V_m40C.spef
+group_spef_slow=$out/das_group/parasitics/slow_1p08V_125C.spef
+group_spef_fast=$out/das_group/parasitics/fast_1p32V_m40C.spef
 parasitics=1
 modes=()
 

@@ -69,7 +69,10 @@ export POST_FLOORPLAN_TCL  = $(GROUP_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(GROUP_DIR)/floorplan.tcl
 export TAPCELL_TCL         = $(LIBRARY_DIR)/rows.tcl
 export PDN_TCL             = $(GROUP_DIR)/pdn.tcl
-export MACRO_ROWS_HALO_X   = 1.92
+# The rows stop 2.16 um short of a macro's sides, so that after snapping to
+# the sites the cells' N-well keeps the kit's 1.8 um from the macro's own
+# (NW.b1), which 1.92 um broke on the west side.
+export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 7.56
 
 export MIN_ROUTING_LAYER = Metal2

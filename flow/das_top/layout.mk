@@ -17,3 +17,12 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The partition's layout goes into the top's GDS.
 GROUP_GDS ?= $(PROJECT_ROOT)/build/das_group/results/ihp-sg13g2/das_group/base/6_final.gds
 export ADDITIONAL_GDS += $(GROUP_GDS)
+
+# Repair margins
+# Sign-off extracts the slow corner at the maximum RC, above the flow's
+# estimates, so repair from the tree on aims inside the limits by these
+# margins, as in the partition.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN  = 0.05
+export SLEW_MARGIN        = 30
+export CAP_MARGIN         = 30

@@ -9,7 +9,7 @@ TOP_PLACED   := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_REPORTS  := $(TOP)/reports
 TOP_TIMES    := $(TOP)/stage_times.txt
 TOP_CONFIG   := flow/das_top/config.mk
-TOP_CORES    := 4
+TOP_CORES    := 8
 # The flow's steps are separate goals of one call, which a parallel make would
 # start together, so the call runs them one at a time.
 TOP_ORFS     := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -61,9 +61,10 @@ top_report = REPORT_DATABASE=$(TOP_RESULTS)/$(1) REPORT_PARASITICS="$(2)" PLATFO
                $(TOP_OPENROAD) flow/lib/report.tcl > $(TOP_REPORTS)/$(3) 2>&1 \
                || { tail -20 $(TOP_REPORTS)/$(3); exit 1; }; head -8 $(TOP_REPORTS)/$(3)
 
-.PHONY: das_top_synth das_top_floorplan das_top_place das_top_pin_order das_top_early \
+.PHONY: das_top das_top_synth das_top_floorplan das_top_place das_top_pin_order das_top_early \
         das_top_clean das_top_clock das_top_route das_top_final
 
+das_top: das_top_final
 das_top_synth: $(TOP_SYNTH)
 das_top_floorplan: $(TOP_FLOORPLAN)
 das_top_place: $(TOP_DETAIL)
@@ -141,6 +142,28 @@ $(TOP_FINAL): | $(TOP_DRT) $(GROUP_FINAL)
 	  > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }; echo "final and GDS $$SECONDS s" >> $(TOP_TIMES)
 	$(call top_report,6_final.odb,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef,final_timing.txt)
 	@$(stamp)
+
+# Hand-off views: GDS, LEF, netlist, SPEF and SDC of the top
+TOP_HANDOFF := $(BUILD)/handoff/das_top
+
+.PHONY: das_top_handoff handoff
+handoff: das_group_handoff das_top_handoff
+das_top_handoff: $(TOP_FINAL)
+	@mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/das_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/das_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/das_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/das_top.sdc
+	VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=lef VIEW_OUTPUT=$(TOP_HANDOFF)/das_top.lef \
+	  $(TOP_OPENROAD) flow/lib/abstract.tcl > $(TOP_HANDOFF)/lef.log 2>&1
+	$(foreach corner,slow typ fast,\
+	  VIEW_DATABASE=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$(corner) VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    VIEW_TREE=1 VIEW_LIBERTY="$(GROUP_LIBERTY_$(corner)) $(GROUP_VIEWS)/das_group_$(corner).lib" \
+	    VIEW_SDC=flow/das_top/flow.sdc VIEW_OUTPUT=$(TOP_HANDOFF)/das_top_$(corner).lib \
+	    PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
+	    $(TOP_OPENROAD) flow/lib/abstract.tcl > $(TOP_HANDOFF)/$(corner).log 2>&1 \
+	    || { tail -20 $(TOP_HANDOFF)/$(corner).log; exit 1; };)
+	@ls $(TOP_HANDOFF)
 
 # The transmit-bus pin order, written from the floorplan
 das_top_pin_order: $(TOP_FLOORPLAN)
