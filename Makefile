@@ -8,6 +8,8 @@ FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   := 8
 BUILD       := $(CURDIR)/build
 KIT         := $(FLOW_HOME)/platforms/ihp-sg13g2
+# The platform's own list of cells that the flow never uses
+KIT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 OPENROAD    := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 .DEFAULT_GOAL := all
@@ -98,6 +100,7 @@ GROUP_VIEW_INPUTS      := flow/lib/abstract.tcl
 GROUP_CLOCK_INPUTS     := $(GROUP_LAYOUT) flow/das_group/clock_taps.tcl flow/das_group/clock.tcl
 GROUP_ROUTE_INPUTS     := flow/das_group/route.tcl
 GROUP_DRT_INPUTS       :=
+GROUP_ECO_INPUTS       := flow/lib/eco.tcl
 GROUP_FINAL_INPUTS     :=
 
 GROUP_SYNTH_KEY     := $(call key,,$(GROUP_SYNTH_INPUTS))
@@ -107,7 +110,8 @@ GROUP_DETAIL_KEY    := $(call key,$(GROUP_GLOBAL_KEY),$(GROUP_DETAIL_INPUTS))
 GROUP_CLOCK_KEY     := $(call key,$(GROUP_DETAIL_KEY),$(GROUP_CLOCK_INPUTS))
 GROUP_ROUTE_KEY     := $(call key,$(GROUP_CLOCK_KEY),$(GROUP_ROUTE_INPUTS))
 GROUP_DRT_KEY       := $(call key,$(GROUP_ROUTE_KEY),$(GROUP_DRT_INPUTS))
-GROUP_FINAL_KEY     := $(call key,$(GROUP_DRT_KEY),$(GROUP_FINAL_INPUTS))
+GROUP_ECO_KEY       := $(call key,$(GROUP_DRT_KEY),$(GROUP_ECO_INPUTS))
+GROUP_FINAL_KEY     := $(call key,$(GROUP_ECO_KEY),$(GROUP_FINAL_INPUTS))
 
 # The views come from the final database and its extracted parasitics. CI
 # takes them from the placed database (GROUP_VIEW_STAGE=place), where they
@@ -143,6 +147,7 @@ GROUP_VIEW      := $(GROUP_VIEW_STAMPS)/views.$(GROUP_VIEW_KEY)
 GROUP_CLOCK     := $(GROUP_STAMPS)/clock.$(GROUP_CLOCK_KEY)
 GROUP_ROUTE     := $(GROUP_STAMPS)/route.$(GROUP_ROUTE_KEY)
 GROUP_DRT       := $(GROUP_STAMPS)/drt.$(GROUP_DRT_KEY)
+GROUP_ECO       := $(GROUP_STAMPS)/eco.$(GROUP_ECO_KEY)
 GROUP_FINAL     := $(GROUP_STAMPS)/final.$(GROUP_FINAL_KEY)
 
 # Liberty of each corner, standard cells and macro
@@ -244,10 +249,27 @@ $(GROUP_ROUTE): | $(GROUP_CLOCK)
 $(GROUP_DRT): | $(GROUP_ROUTE)
 	SECONDS=0; $(GROUP_ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(GROUP)/drt.log 2>&1 || { tail -30 $(GROUP)/drt.log; exit 1; }; echo "detailed route $$SECONDS s" >> $(GROUP_TIMES)
+	cp $(GROUP_RESULTS)/5_route.odb $(GROUP_RESULTS)/5_route_drt.odb
 	@$(stamp)
 
-# Final database, extraction and GDS
-$(GROUP_FINAL): | $(GROUP_DRT)
+# Timing repair on the routed database, rerouting the touched nets
+$(GROUP_ECO): | $(GROUP_DRT)
+	@mkdir -p $(GROUP_REPORTS)/eco
+	SECONDS=0; $(foreach phase,extract repair,\
+	  ECO_PHASE=$(phase) ECO_INPUT=$(GROUP_RESULTS)/5_route_drt.odb ECO_OUTPUT=$(GROUP_RESULTS)/5_route.odb \
+	  ECO_OUTPUT_DIR=$(GROUP_REPORTS)/eco ECO_LIBERTY_SLOW="$(GROUP_LIBERTY_slow)" \
+	  ECO_LIBERTY_FAST="$(GROUP_LIBERTY_fast)" ECO_DONT_USE="$(KIT_DONT_USE)" \
+	  ECO_ROUTING_TCL="flow/lib/fastroute.tcl flow/das_group/route.tcl" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ECO_RCX_RULES=$(KIT)/rcx_patterns.rules \
+	  ECO_SDC=flow/das_group/flow.sdc ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 \
+	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
+	  $(OPENROAD) flow/lib/eco.tcl > $(GROUP)/eco_$(phase).log 2>&1 \
+	  || { tail -30 $(GROUP)/eco_$(phase).log; exit 1; };) \
+	  echo "eco $$SECONDS s" >> $(GROUP_TIMES)
+	@grep '^eco:' $(GROUP)/eco_repair.log
+	@$(stamp)
+
+$(GROUP_FINAL): | $(GROUP_ECO)
 	SECONDS=0; $(GROUP_ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(GROUP)/final.log 2>&1 || { tail -30 $(GROUP)/final.log; exit 1; }; echo "final and GDS $$SECONDS s" >> $(GROUP_TIMES)
 	$(call group_report,6_final.odb,$(GROUP_RESULTS)/6_final.spef $(GROUP_RESULTS)/6_final.spef,final_timing.txt)
@@ -346,5 +368,7 @@ signoff: $(TOP_FINAL)
 	scripts/reset_xcheck.sh $(call failed,reset X check)
 	CHECK_DATABASE=$(GROUP_RESULTS)/6_final.odb CHECK_CONFIG=$(GROUP_CONFIG) \
 	  $(OPENROAD) scripts/check_floorplan.tcl $(call failed,floorplan das_group)
+	CHECK_DATABASE=$(TOP_RESULTS)/6_final.odb CHECK_CONFIG=$(TOP_CONFIG) \
+	  $(TOP_OPENROAD) scripts/check_top.tcl $(call failed,floorplan das_top)
 	@if [ -s $(FAILURES) ]; then echo "make signoff: failed:"; cat $(FAILURES); exit 1; fi
 	@echo "make signoff: every step passed"

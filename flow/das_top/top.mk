@@ -38,7 +38,8 @@ TOP_DETAIL_KEY    := $(call key,$(TOP_GLOBAL_KEY),)
 TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY),$(TOP_LAYOUT) flow/das_top/clock.tcl)
 TOP_ROUTE_KEY     := $(call key,$(TOP_CLOCK_KEY),flow/das_top/antenna.tcl)
 TOP_DRT_KEY       := $(call key,$(TOP_ROUTE_KEY),)
-TOP_FINAL_KEY     := $(call key,$(TOP_DRT_KEY),)
+TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY),flow/lib/eco.tcl)
+TOP_FINAL_KEY     := $(call key,$(TOP_ECO_KEY),)
 
 TOP_SYNTH     := $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN := $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -47,6 +48,7 @@ TOP_DETAIL    := $(TOP_STAMPS)/detail.$(TOP_DETAIL_KEY)
 TOP_CLOCK     := $(TOP_STAMPS)/clock.$(TOP_CLOCK_KEY)
 TOP_ROUTE     := $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
 TOP_DRT       := $(TOP_STAMPS)/drt.$(TOP_DRT_KEY)
+TOP_ECO       := $(TOP_STAMPS)/eco.$(TOP_ECO_KEY)
 TOP_FINAL     := $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 
 # Liberty of each corner: standard cells, macro and partition
@@ -134,10 +136,28 @@ $(TOP_ROUTE): | $(TOP_CLOCK)
 $(TOP_DRT): | $(TOP_ROUTE)
 	SECONDS=0; $(TOP_ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(TOP)/drt.log 2>&1 || { tail -30 $(TOP)/drt.log; exit 1; }; echo "detailed route $$SECONDS s" >> $(TOP_TIMES)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_drt.odb
+	@$(stamp)
+
+# Timing repair on the routed database, rerouting the touched nets
+$(TOP_ECO): | $(TOP_DRT)
+	@mkdir -p $(TOP_REPORTS)/eco
+	SECONDS=0; $(foreach phase,extract repair,\
+	  ECO_PHASE=$(phase) ECO_INPUT=$(TOP_RESULTS)/5_route_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_OUTPUT_DIR=$(TOP_REPORTS)/eco ECO_LIBERTY_SLOW="$(TOP_LIBERTY_slow)" \
+	  ECO_LIBERTY_FAST="$(TOP_LIBERTY_fast)" ECO_DONT_USE="$(KIT_DONT_USE)" \
+	  ECO_ROUTING_TCL="flow/lib/fastroute.tcl" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_RCX_RULES=$(KIT)/rcx_patterns.rules \
+	  ECO_SDC=flow/das_top/flow.sdc ECO_SETUP_MARGIN=0.3 ECO_HOLD_MARGIN=0.05 \
+	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
+	  $(TOP_OPENROAD) flow/lib/eco.tcl > $(TOP)/eco_$(phase).log 2>&1 \
+	  || { tail -30 $(TOP)/eco_$(phase).log; exit 1; };) \
+	  echo "eco $$SECONDS s" >> $(TOP_TIMES)
+	@grep '^eco:' $(TOP)/eco_repair.log
 	@$(stamp)
 
 # Final database, extraction and GDS with the partition's layout
-$(TOP_FINAL): | $(TOP_DRT) $(GROUP_FINAL)
+$(TOP_FINAL): | $(TOP_ECO) $(GROUP_FINAL)
 	SECONDS=0; $(TOP_ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }; echo "final and GDS $$SECONDS s" >> $(TOP_TIMES)
 	$(call top_report,6_final.odb,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef,final_timing.txt)
@@ -169,6 +189,11 @@ das_top_handoff: $(TOP_FINAL)
 das_top_pin_order: $(TOP_FLOORPLAN)
 	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb PROJECT_ROOT=$(CURDIR) \
 	  $(TOP_OPENROAD) flow/das_top/tx_pin_order.tcl
+
+# Floorplan, pin and scan targets on the placed top
+.PHONY: das_top_check
+das_top_check: $(TOP_DETAIL)
+	CHECK_DATABASE=$(TOP_PLACED) CHECK_CONFIG=$(TOP_CONFIG) $(TOP_OPENROAD) scripts/check_top.tcl
 
 # Constraints, port budgets and exceptions of every mode on the placed top
 das_top_early: $(TOP_DETAIL)
