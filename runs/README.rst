@@ -21,7 +21,19 @@ das_top     d3a4be2  placement     -0.093    -0.093    +0.015   not run   n/a   
 das_group   edf97ae  clock tree    +0.287    0.000     +0.026   not run   n/a   331,400       `group_route`_
 das_group   edf97ae  global route  n/a       n/a       n/a      3,050     n/a   n/a           `group_route`_
 das_group   be73ca5  global route  -0.105    -0.270    -0.218   0         n/a   n/a           `group_route`_
+das_group   fecfdd2  final         +0.007    0.000     +0.021   0         106   333,543       `group_signoff`_
+das_group   fecfdd2  sign-off      -0.279    -0.683    +0.013   0         106   333,543       `group_signoff`_
+das_top     fecfdd2  global route  n/a       n/a       n/a      2,546     n/a   n/a           `top_trial`_
+das_group   57452ca  global route  +0.327    0.000     +0.039   0         n/a   n/a           `group_signoff`_
+das_top     57452ca  detailed rt.  -0.353    n/a       n/a      0         0     n/a           `top_trial`_
+das_group   6c6b002  final (ECO)   -0.063    -0.091    +0.053   0         n/a   334,818       `group_signoff`_
 =========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
+
+From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
+nominal extraction, and sign-off rows sign-off's own extraction (maximum RC at the slow corner).
+The DRC column counts markers of the kit's decks in sign-off, or the router's own violations for a
+detailed route outside sign-off. Cell area leaves out the macros. The top rows come from trial runs
+in folders of their own, whose partition views came from the partition's clock tree.
 
 The first row is a trial global route on the placed partition at the planned width of 900 um,
 run to judge the outline. Hold is repaired only from the clock tree on, so the partition's placed
@@ -30,6 +42,8 @@ hold figure is before any repair.
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst
+.. _group_signoff: group_signoff.rst
+.. _top_trial: top_route_trial.rst
 
 First synthesis
 ===============

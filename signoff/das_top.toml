@@ -103,3 +103,13 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each released through its own two-stage synchronizer"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The extra rules take hours on the whole die, where the partition's own run
+# has already checked them inside each copy. A release leaves them out above
+# 10,000 cells too.
+
+[decks]
+extra_rules = false
