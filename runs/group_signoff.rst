@@ -122,3 +122,27 @@ the global routes, and the guides of nets that antenna repair changed after glob
 longer reach every pin (RSZ-0074). The capture register also clocks 0.37 ns before the mean that
 the port budget counts from. This round's ECO was run by hand with the committed script and the
 settings of the make stage, and its result adopted as the stage's output.
+
+Second sign-off run
+===================
+
+``signoff run signoff/das_group.toml --record`` on the layout after the ECO round passed lock,
+design, size, structure, antenna, placement, equiv, crossings, bench, coverage, rtl, grid,
+parasitics, corners, clocks, exceptions, constrained, sdc, macros, gatesim (24 of 24 runs on the
+synthesized and the final netlist), routing, power, mutants, ir, lvs and drc (main and extra
+rules, no marker, 76 minutes). Two checks failed, and both stand in ``signoff/pending``:
+
+=========== ================================================================================
+Check       Finding
+=========== ================================================================================
+slack       setup -0.362 ns at the slow corner, ``echo_valid`` to ``count[10]`` and
+            ``echo_ready``, 4 of 3,418 endpoints, 1.025 ns in all; hold +0.013 ns
+electrical  load of the echo input buffers up to 445 fF against 300 fF, slew at 8 pins over
+            the slow limit (worst 2.84 ns against 2.51 ns), ``A_ADDR[8]`` of ``u_even_low``
+            0.58 ns against 0.476 ns at the typical corner
+=========== ================================================================================
+
+A trial of the ECO round in a separate folder (``build/eco_dev``) ran a full global route before
+the incremental one, after which ``repair_design`` did run on the extracted database (11 slew,
+3 fanout and 39 load violations, 38 buffers inserted in 49 nets), while the setup repair's
+buffering still failed on the echo nets (RSZ-0075). That variant is not in the flow yet.

@@ -329,6 +329,7 @@ if {!$misplaced && !$unmatched} {
 # ----------------------------------------------------------------------------
 
 # Scan data pins and scan output ports that a net reaches, through buffers
+# and the delay cells that hold repair puts on shift paths
 proc scan_loads {net} {
   set found {}
   if {$net eq "NULL"} {
@@ -341,7 +342,7 @@ proc scan_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found [list flop $inst]
-    } elseif {[string match *_buf_* [[$inst getMaster] getName]]} {
+    } elseif {[regexp {_(buf|dlygate)} [[$inst getMaster] getName]]} {
       lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
     }
   }

@@ -2,7 +2,8 @@
 # layout_picture.py  PNG picture of a placed or routed DEF
 # ============================================================================
 # Usage: python3 scripts/layout_picture.py DESIGN.def OUT.png WIDTH HEIGHT [LEF ...]
-# Run with the Python that has the klayout module ($PYTHON_EXE).
+# Run with the Python that has the klayout module ($PYTHON_EXE). HIDE_LAYERS
+# names layers to leave out, such as the top's power straps.
 
 import os
 import sys
@@ -32,6 +33,16 @@ view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.load_layer_props(os.path.join(kit, "sg13g2.lyp"))
 view.max_hier()
+
+# Hidden layers
+hidden = os.environ.get("HIDE_LAYERS", "").split()
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if any(properties.source.startswith(name) or properties.name.startswith(name) for name in hidden):
+        properties.visible = False
+        view.set_layer_properties(layer, properties)
+    layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

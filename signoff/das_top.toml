@@ -100,6 +100,12 @@ reason = "address, data and direction held while the synchronized request is hig
 
 [[crossing]]
 scheme = "reset"
+from   = ["u_core_reset.stage2"]
+modes  = ["func"]
+reason = "the core reset also clears the acknowledge synchronizer on clk_reg; its release there changes no state, because the synchronizer's input, the core's acknowledge, is low while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
 from   = ["rst_core_n", "rst_tx_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports, each released through its own two-stage synchronizer"
