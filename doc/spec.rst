@@ -323,6 +323,17 @@ reg_*                             clk_reg       18 ns
 The transmit bus crosses the die between its two registers in one 6.666 ns cycle. Its first
 register stands near the west edge and its second near the east edge.
 
+Inside a partition no signal can cross the macro stack upright, so the clock reaches every
+register south of the stack's top edge down a side channel. Before the tree is built, each clock
+net hands those registers to a trunk buffer at the top of each side channel, which feeds one tap
+per region (each pin channel, the gap between the pairs, the strip under the stack and the side
+channel itself) at that region's height. The tree builder then balances all of these trees, and
+the partition's registers arrive within 0.50 ns of each other at the slow corner after routing.
+At the top, the tree reaches the partitions' clock pins early by the insertion delay that their
+timing views give (about 2.7 ns at the slow corner), so that their registers and the top's
+arrive together. In the routed top the four partition pins are still 0.49 ns apart, and the
+partitions' registers arrive 0.07 to 0.56 ns before the top's mean.
+
 Floorplan
 =========
 

@@ -27,12 +27,17 @@ das_top     fecfdd2  global route  n/a       n/a       n/a      2,546     n/a   
 das_group   57452ca  global route  +0.327    0.000     +0.039   0         n/a   n/a           `group_signoff`_
 das_top     57452ca  detailed rt.  -0.353    n/a       n/a      0         0     n/a           `top_trial`_
 das_group   6c6b002  final (ECO)   -0.063    -0.091    +0.053   0         n/a   334,818       `group_signoff`_
+das_group   6c6b002  sign-off      -0.362    -1.025    +0.045   0         0     334,818       `group_signoff`_
+das_top     6c6b002  final (ECO)   -0.593    -1.441    +0.027   0         n/a   567,162       `top_signoff`_
+das_top     6c6b002  sign-off      -0.587    -1.422    -0.016   0         TOPDRC 567,162      `top_signoff`_
 =========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
-nominal extraction, and sign-off rows sign-off's own extraction (maximum RC at the slow corner).
+nominal extraction, and sign-off rows sign-off's own extraction (maximum RC at the slow corner), with
+the worst hold of both corners.
 The DRC column counts markers of the kit's decks in sign-off, or the router's own violations for a
-detailed route outside sign-off. Cell area leaves out the macros. The top rows come from trial runs
+detailed route outside sign-off. Cell area leaves out the macros and partitions. The top rows of
+commits fecfdd2 and 57452ca come from trial runs
 in folders of their own, whose partition views came from the partition's clock tree.
 
 The first row is a trial global route on the placed partition at the planned width of 900 um,
@@ -44,6 +49,7 @@ hold figure is before any repair.
 .. _group_route: group_route_trial.rst
 .. _group_signoff: group_signoff.rst
 .. _top_trial: top_route_trial.rst
+.. _top_signoff: top_signoff.rst
 
 First synthesis
 ===============
@@ -67,3 +73,5 @@ Pictures
 
 ``das_group_placed.png`` and ``das_top_placed.png`` show the placed partition and top at commit
 d3a4be2, drawn by ``scripts/layout_picture.py`` from a DEF written out of ``3_place.odb``.
+``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of commit 6c6b002, drawn
+from the flow's ``6_final.def`` (the top with ``HIDE_LAYERS="TopMetal2 TopMetal1 TopVia"``).

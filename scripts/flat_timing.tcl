@@ -111,6 +111,10 @@ foreach check $checks {
     -format end -digits 3 > $file
   report_checks -path_delay $check -through $boundary -group_path_count 3 \
     -fields {fanout cap slew} -digits 3 >> $file
+
+  # Worst endpoints anywhere
+  report_checks -path_delay $check -group_path_count 20 -format end -digits 3 \
+    > $output/worst_${tag}_$name.txt
 }
 close $summary
 
