@@ -29,7 +29,7 @@ das_top     57452ca  detailed rt.  -0.353    n/a       n/a      0         0     
 das_group   6c6b002  final (ECO)   -0.063    -0.091    +0.053   0         n/a   334,818       `group_signoff`_
 das_group   6c6b002  sign-off      -0.362    -1.025    +0.045   0         0     334,818       `group_signoff`_
 das_top     6c6b002  final (ECO)   -0.593    -1.441    +0.027   0         n/a   567,162       `top_signoff`_
-das_top     6c6b002  sign-off      -0.587    -1.422    -0.016   0         TOPDRC 567,162      `top_signoff`_
+das_top     6c6b002  sign-off      -0.587    -1.422    -0.016   0         0     567,162       `top_signoff`_
 =========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's

@@ -130,7 +130,8 @@ Second sign-off run
 design, size, structure, antenna, placement, equiv, crossings, bench, coverage, rtl, grid,
 parasitics, corners, clocks, exceptions, constrained, sdc, macros, gatesim (24 of 24 runs on the
 synthesized and the final netlist), routing, power, mutants, ir, lvs and drc (main and extra
-rules, no marker, 76 minutes). Two checks failed, and both stand in ``signoff/pending``:
+rules, no marker, 76 minutes). Its verdict was SIGNOFF FAIL with 26 checks passed and two
+failed, which were not yet listed when it started. Both stand in ``signoff/pending`` now:
 
 =========== ================================================================================
 Check       Finding
@@ -146,3 +147,13 @@ A trial of the ECO round in a separate folder (``build/eco_dev``) ran a full glo
 the incremental one, after which ``repair_design`` did run on the extracted database (11 slew,
 3 fanout and 39 load violations, 38 buffers inserted in 49 nets), while the setup repair's
 buffering still failed on the echo nets (RSZ-0075). That variant is not in the flow yet.
+
+Next
+====
+
+The echo input path can be taken apart in the RTL, with the report above as its reason: the
+count's increment computed from the registered count alone, and ``echo_valid`` reaching the count
+and ``echo_ready`` only through the accept select, which leaves two or three gates after the port
+in place of the eleven-bit carry. The ECO round also needs its buffering moves (a full global
+route ahead of the incremental one made ``repair_design`` work in the trial) for the electrical
+misses.

@@ -16,3 +16,22 @@ das_group,setup_slack_ns,-0.361878
 das_group,synth_cells,20466
 das_group,timed_endpoints,7086
 das_group,wire_length_um,1.3e+06
+das_top,bench_depths_per_read,2
+das_top,bench_exchange_latency_late,45
+das_top,bench_exchange_latency_max,42
+das_top,bench_tx_latency_cycles,2
+das_top,bench_window_cycles,37142
+das_top,cell_area_um2,567161
+das_top,core_area_um2,9.97833e+06
+das_top,die_area_um2,9.97833e+06
+das_top,excepted_endpoints,4926
+das_top,exceptions,30
+das_top,hold_slack_ns,-0.016304
+das_top,max_delays_ns,105.361
+das_top,period_ns,8.695
+das_top,power_mw,100.467
+das_top,setup_slack_ns,-0.587404
+das_top,synth_cells,18843
+das_top,timed_endpoints,26557
+das_top,window_cycles_at_two_depths,37142
+das_top,wire_length_um,2.36986e+06

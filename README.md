@@ -6,10 +6,12 @@ each transmit event and delay-and-sum beamforms them into 128 image columns at 1
 partial sums passed between four chips of a 128-element probe. The design is four copies of one
 channel-group partition (`das_group`) and a top level (`das_top`), with twenty 512x64 SRAM macros.
 
-![Placed top level: four partitions west to east under the band with its four macros](runs/das_top_placed.png)
+![Routed top level: the band with its four macros along the north edge over the four partitions](runs/das_top_routed.png)
 
-The picture shows the placed top level (commit d3a4be2): the four `das_group` partitions from west to
-east and the band along the north edge with its four SRAM macros in one row.
+The picture shows the routed top level without its TopMetal1 and TopMetal2 grid: the band along
+the north edge with its four SRAM macros in one row and its routing, and under it the four
+`das_group` partitions from west to east, drawn as their abstracts. The routed partition is in
+[runs/das_group_routed.png](runs/das_group_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), the integration notes are
@@ -20,48 +22,75 @@ protocol in [doc/model_check.rst](doc/model_check.rst).
 ## Targets and results
 
 The targets of the statement of work are listed below against the latest measured figure and the
-run that gave it. Slack before the clock tree is with ideal clocks at the slow corner, with the 5%
-derates and the setup uncertainty, and is an estimate: no level has been routed or signed off yet.
+run that gave it. Sign-off figures come from `signoff run` on the final layouts (extraction at
+maximum RC for the slow corner, 5% derates, the setup uncertainty), in this checkout's state as
+recorded in `runs/signoff.csv`. The top's sign-off reads the partition through its timing views,
+which rest on the partition's nominal extraction, and flat timing times both levels together.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) | placed WNS +0.482 ns (das_group, commit be73ca5), -0.093 ns (das_top, commit d3a4be2) | [runs](runs/README.rst) |
-| Placed slack | within 5% of the period (-0.43 ns) | met at both levels | same |
-| Transmit and register clocks | 150 MHz, 25 MHz | placed WNS +1.655 ns, +19.50 ns | [top placement](runs/top_placement.rst) |
-| Window time | at most 50,000 cycles at two depths per read | 37,142 cycles | bench `test=workload`, CI run of commit 523a02e |
+| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | -0.362 ns (das_group, 4 endpoints), -0.587 ns (das_top, one endpoint at each partition's `echo_valid` pin) | [partition sign-off](runs/group_signoff.rst), [top sign-off](runs/top_signoff.rst) |
+| Hold, fast and slow corners | no negative slack | +0.045 ns (das_group), -0.016 ns at the slow corner (das_top, three left-FIFO macro inputs), fast corner met | same |
+| Transmit and register clocks | 150 MHz, 25 MHz | setup +1.597 ns (clk_tx) and +19.66 ns (clk_reg) at the slow corner | [top sign-off](runs/top_signoff.rst) |
+| Flat timing across the hierarchy | no negative slack | setup -0.573 ns (partition echo path), hold -0.039 ns (slow) and -0.088 ns (fast) | `scripts/flat_timing.sh` |
+| Window time | at most 50,000 cycles at two depths per read | 37,142 cycles | bench `test=workload`, sign-off runs |
 | Left partial to right output | at most 48 cycles, no back-pressure | 42 cycles (45 with a late group) | bench `test=workload`, `test=late` |
 | Transmit bus latency | exactly 2 clk_tx cycles | 2 | bench `test=workload` |
 | Depths per read | 1 to 2, planned 2 | 2 | [first synthesis](runs/README.rst) |
-| Partition cells | about 16,000 (ceiling 32,000) | 19,416 | first synthesis, commit d3a4be2 |
-| Top cells | about 14,000 (ceiling 28,000) | 16,964 | first synthesis, commit d3a4be2 |
-| Partition utilization | 52% | 52.35% placed | [partition outline](runs/group_outline.rst) |
-| Outline | about 1.6:1 | 3,936 x 2,460.8 um (1.60:1) | [top placement](runs/top_placement.rst) |
+| Partition cells | about 16,000 (ceiling 32,000) | 19,416 logic cells, 24,772 placed | partition sign-off |
+| Top cells | about 14,000 (ceiling 28,000) | 16,964 logic cells, 29,343 placed; 94,628 at all levels | top sign-off |
+| Partition utilization | 52% | 52.35% placed, 54.45% routed (tree, hold and ECO cells) | [partition outline](runs/group_outline.rst), partition sign-off |
+| Outline | about 1.6:1 | 3,993.6 x 2,498.58 um (1.60:1) | `scripts/check_top.tcl` on the routed top |
 | Channels between partitions | at most 40 um | 38.4 um | same |
-| Scan chains | at most 500 flip-flops | 388 (partition), 437 to 438 (top core), 194 (clk_tx), 87 (clk_reg) | `scripts/scan_flush.sh` on the placed netlists |
-| Layers | partition Metal1 to Metal5, grid Metal5 and TopMetal1; top to TopMetal1; TopMetal2 power only | set in the flow; partition held by `scripts/check_floorplan.tcl` | not routed yet |
-| Static IR drop | 1.5% partition plus 1.5% top | not run | |
-| Setup and hold with parasitics, slow and fast corners | no negative slack | not run | |
-| DRC and LVS | clean | not run | |
-| Coverage | 90% of lines and branches | 100% of lines, 98.7% of branches (das_top); 100%, 100% (das_group) | `signoff run --only coverage` at commit edf97ae |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (das_top); 27 of 30, 18 of 20 (das_group) | CI run of commit 523a02e |
+| Scan chains | at most 500 flip-flops | 388 (partition), 437 to 438 (top core), 194 (clk_tx), 87 (clk_reg) | `scripts/scan_flush.sh` on the final netlists, all chains shift |
+| Layers | partition Metal1 to Metal5, grid Metal5 and TopMetal1; top to TopMetal1; TopMetal2 power only | partition signals Metal2 to Metal5; top signals Metal2 to TopMetal1 and TopMetal2 supply only (routing check passed) | sign-off routing check |
+| Static IR drop | 1.5% partition plus 1.5% top | 0.12% (das_group, 1.39 mV); 0.11% on VDD and 0.14% on VSS (das_top, fed at its TopMetal2 pins) | sign-off ir check |
+| DRC and LVS | clean | das_group clean (main and extra rules); das_top clean (main rules; the partitions' extra rules in their own run), LVS clean at both levels | sign-off drc and lvs |
+| Coverage | 90% of lines and branches | 100% of lines and branches (das_group); 100% of lines, 99.3% of branches (das_top) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (das_group); 30 of 30, 17 of 20 (das_top) | sign-off mutants |
 
 ## Status
 
-Both levels are placed at full size at 115 MHz, and the bench passes all twelve runs on the whole RTL.
-The design is not signed off: no level has a clock tree, routing, GDS or a full `signoff run` yet,
-and `make signoff` fails with a message saying so. RTL freeze has not been declared.
+Both levels are routed at full size at 115 MHz, with GDS, hand-off views and a full
+`signoff run` each, and the bench passes all twelve runs on the RTL and on the netlists. The
+design is not signed off: the misses of the last sign-off runs are listed in `signoff/pending`,
+with their figures and causes, and the records are in [runs](runs/README.rst).
+
+RTL freeze is declared at commit 84a8e34: `rtl/` has not changed since, and later RTL changes need
+a reason from a report, a review or a failing test. Coverage runs in CI from this freeze on.
 
 Known open points:
 
-- The partition's global route first overflowed by 3,050 over the upper macro pair. With the
-  pin-channel nets led out by the side channels it routes globally with no overflow, but the moved
-  clock branches widen the skew, so at global route setup is -0.105 ns and fast-corner hold
-  -0.218 ns ([record](runs/group_route_trial.rst)). Detailed routing has not been run.
+- The top misses setup by 0.587 ns at the slow corner at the four partitions' `echo_valid` pins,
+  which is the partition's own miss seen through its timing view, and hold by 0.016 ns at the
+  slow corner on three data inputs of the left-FIFO macros ([record](runs/top_signoff.rst)).
+- The top's capture broadcast leaves `u_sync_agg.bc_capture` for the four partitions without a
+  buffer (736.8 fF against 600 fF), and `scan_in[26]` and `scan_in[27]`, which the flow adds for
+  the `clk_tx` and `clk_reg` chains after the port buffers, have none. Two `clk_tx` reset
+  synchronizer registers see a clock slew of 155.9 ps against 150 ps at the typical corner.
+- The top's tree reaches the four partition clock pins 0.49 ns apart at the slow corner, so the
+  partitions' registers arrive 0.07 to 0.56 ns before the top's mean. Flat timing
+  (`scripts/flat_timing.sh`) shows the partitions' echo setup miss (-0.573 ns) and hold misses
+  of up to -0.088 ns at the fast corner at top registers that the top's sign-off, timed through
+  the views, passes.
+- The partition's routed utilization is 54.45%, against 52% within 1.5 points held by
+  `scripts/check_floorplan.tcl` (52.35% at placement).
+
+- The partition misses setup at the slow corner with sign-off's extraction by 0.362 ns on four
+  endpoints, from `echo_valid` to the echo-store count and `echo_ready`. The worst stage is an
+  `sg13g2_nand4_1` driving 87 fF to a buffer about 400 um away, and the capture register clocks
+  0.37 ns before the mean that the port budget counts from. The ECO round on the routed database
+  repairs by sizing and delay cells only, because the resizer's buffering fails on nets whose
+  guides antenna repair changed (RSZ-0074) ([record](runs/group_signoff.rst)).
+- The partition breaks the load limit at its echo input buffers (up to 445 fF against 300 fF at
+  the slow corner) and the slew limit at eight pins, among them `A_ADDR[8]` of `u_even_low`
+  (0.58 ns against 0.476 ns at the typical corner). Repair aims 30% inside the limits with the
+  flow's estimates, which the extraction at maximum RC still exceeds.
 - The kit's Liberty for the SRAM macro gives the read-data output limit as 6.4e-14 in pF units.
-  The flow uses a copy with 0.064 pF (`build/platform/lib`, made by the Makefile), and sign-off's
-  electrical check will need a `[[timing.macro_pin]]` entry for those pins.
-- The partition's timing views are written from the placed database, so the top's placed slack
-  is an estimate until the partition is routed.
+  The flow uses a copy with 0.064 pF (`build/platform/lib`, made by the Makefile). Sign-off's
+  electrical check has not flagged those pins.
+- The partition's timing views are written from its final database with the flow's nominal
+  extraction, one corner per session.
 - A left word that arrives in the very cycle a window ends stays in the left FIFO until the next
   abort. It cannot happen when the chips follow the schedule, and no test provokes it.
 - Eight mutants survive the bench, each with no effect that the ports can show under legal
@@ -72,9 +101,6 @@ Known open points:
   cycles after go, against a capture of at least 1,024), the left FIFO's window gate on
   `exch_in_ready` (the FIFO is empty outside a window), and `word_seen` without reset (FLUSHING at
   most one cycle longer, where the specification gives only a lower bound).
-- `scripts/flat_timing.tcl` has only been tried on trial inputs, since no level has parasitics
-  yet. `scripts/clock_report.sh` has run on the partition's clock tree
-  ([record](runs/group_route_trial.rst)) but not yet on the top's.
 
 ## Tools
 
@@ -97,9 +123,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the partition flow through
-global placement with the floorplan and scan check, and `signoff run --early` on both levels. It
-took 11.2 minutes from a clean checkout at commit 523a02e.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition flow
+through global placement with the floorplan and scan check, and `signoff run --early` on both
+levels (the top's on its synthesized netlist, with the partition's views from its placed
+database). It took 10.1 minutes from a clean checkout at commit e3a3c5f.
 
 Other targets:
 
@@ -107,7 +134,19 @@ Other targets:
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models in `murphi/` |
-| `make das_group`, `make das_top` | each level through placement and the partition's abstract |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the own checks |
+| `make das_group` | the partition to GDS and its views, with the floorplan check |
+| `make das_top` | the top to GDS, with the partition's GDS merged in |
+| `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
+
+`make signoff` runs, after the layouts, `signoff run` on both levels, flat timing across the
+hierarchy (`scripts/flat_timing.sh`), the clock report of each level and across levels
+(`scripts/clock_report.sh`), the scan shift simulation on the final netlists
+(`scripts/scan_flush.sh`), the four-state reset check (`scripts/reset_xcheck.sh`), and the
+floorplan, pin and chain checks of both routed levels (`scripts/check_floorplan.tcl`,
+`scripts/check_top.tcl`). Every step runs when one before it fails, and the target fails at the
+end if any did. From the stage times of this checkout's runs it takes about four and a half hours
+on eight threads: about 50 minutes for the partition's layout, 75 for the top's, 80 for the
+partition's sign-off run (most of it DRC with the extra rules) and about 50 for the top's.
 
 `build/` is where every run writes. It may be a link to a folder outside the checkout.
