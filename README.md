@@ -75,7 +75,6 @@ Known open points:
   the views, passes.
 - The partition's routed utilization is 54.45%, against 52% within 1.5 points held by
   `scripts/check_floorplan.tcl` (52.35% at placement).
-
 - The partition misses setup at the slow corner with sign-off's extraction by 0.362 ns on four
   endpoints, from `echo_valid` to the echo-store count and `echo_ready`. The worst stage is an
   `sg13g2_nand4_1` driving 87 fF to a buffer about 400 um away, and the capture register clocks
