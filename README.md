@@ -125,7 +125,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition flow
 through global placement with the floorplan and scan check, and `signoff run --early` on both
 levels (the top's on its synthesized netlist, with the partition's views from its placed
-database). It took 10.1 minutes from a clean checkout at commit e3a3c5f.
+database). It took 8.6 minutes from a clean checkout at commit cee6d43.
 
 Other targets:
 
