@@ -276,7 +276,7 @@ $(GROUP_ECO): | $(GROUP_DRT)
 	  ECO_ROUTING_TCL="flow/lib/fastroute.tcl flow/das_group/route.tcl" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ECO_RCX_RULES=$(KIT)/rcx_patterns.rules \
 	  ECO_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef ECO_SDC=flow/das_group/flow.sdc \
-	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
 	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
 	  $(OPENROAD) flow/lib/eco.tcl > $(GROUP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(GROUP)/eco_$(phase).log; exit 1; };) \
@@ -323,6 +323,14 @@ das_group_clean:
 -include flow/das_top/top.mk
 
 # ----------------------------------------------------------------------------
+# Kit-update ECO
+# ----------------------------------------------------------------------------
+# Its stages are keyed on the final stages of both levels, so it is read
+# after them.
+
+include flow/eco/eco.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Function checks of each level (bench, mutants and, from RTL freeze on,
@@ -357,19 +365,44 @@ ci_top_early_run: $(TOP_SYNTH)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every level from its sources to GDS, the sign-off command on each level,
-# and the project's own checks on the final layouts. Each step runs even when
-# one before it failed, and the target fails at the end when any did.
+# Every level from its sources to GDS, frozen and after the kit-update ECO,
+# the sign-off command on each build, and the project's own checks on the
+# final layouts. Each step runs even when one before it failed, and the
+# target fails at the end when any did. The steps are targets of their own,
+# so that `make -j3 signoff` runs independent ones side by side: the
+# partition's sign-off and its ECO build while the top is laid out, the top's
+# sign-off while its ECO build runs. The ECO builds run in a make of their
+# own once the frozen database they start from is complete, since their
+# rules build a frozen database only when it is missing.
 
 CHECKS   := $(BUILD)/checks
 SIGNOFF  := $(BUILD)/signoff
 FAILURES := $(CHECKS)/failures.txt
 failed    = || echo "$(1)" >> $(FAILURES)
 
-signoff: $(TOP_FINAL)
-	@mkdir -p $(CHECKS); rm -f $(FAILURES)
-	signoff run signoff/das_group.toml $(call failed,signoff run das_group)
-	signoff run signoff/das_top.toml $(call failed,signoff run das_top)
+.PHONY: signoff signoff_start signoff_group signoff_top signoff_group_eco_build \
+        signoff_group_eco signoff_top_eco_build signoff_top_eco signoff_checks signoff_checks_eco
+
+signoff: signoff_checks signoff_checks_eco
+	@echo "make signoff: sign-off verdicts"
+	@grep -H '^SIGNOFF' $(CHECKS)/signoff_*.log || echo "make signoff: a sign-off log has no verdict" >> $(FAILURES)
+	@if [ -s $(FAILURES) ]; then echo "make signoff: failed:"; cat $(FAILURES); exit 1; fi
+	@echo "make signoff: every step passed"
+
+signoff_start:
+	@mkdir -p $(CHECKS); rm -f $(FAILURES) $(CHECKS)/signoff_*.log
+
+# Frozen builds
+signoff_group: $(GROUP_FINAL) | signoff_start
+	signoff run signoff/das_group.toml > $(CHECKS)/signoff_das_group.log 2>&1 \
+	  $(call failed,signoff run das_group); tail -3 $(CHECKS)/signoff_das_group.log
+
+# The top's levels check reads the partition's run.
+signoff_top: $(TOP_FINAL) signoff_group | signoff_start
+	signoff run signoff/das_top.toml > $(CHECKS)/signoff_das_top.log 2>&1 \
+	  $(call failed,signoff run das_top); tail -3 $(CHECKS)/signoff_das_top.log
+
+signoff_checks: signoff_top
 	scripts/flat_timing.sh $(call failed,flat timing)
 	scripts/clock_report.sh -o $(CHECKS)/clock_das_group das_group $(GROUP_RESULTS)/6_final.odb \
 	  $(SIGNOFF)/das_group/parasitics/slow_1p08V_125C.spef $(SIGNOFF)/das_group/parasitics/fast_1p32V_m40C.spef \
@@ -387,5 +420,51 @@ signoff: $(TOP_FINAL)
 	  $(OPENROAD) scripts/check_floorplan.tcl $(call failed,floorplan das_group routed)
 	CHECK_DATABASE=$(TOP_RESULTS)/6_final.odb CHECK_CONFIG=$(TOP_CONFIG) \
 	  $(TOP_OPENROAD) scripts/check_top.tcl $(call failed,floorplan das_top)
-	@if [ -s $(FAILURES) ]; then echo "make signoff: failed:"; cat $(FAILURES); exit 1; fi
-	@echo "make signoff: every step passed"
+
+# Kit-update ECO builds
+signoff_group_eco_build: $(GROUP_FINAL) | signoff_start
+	$(MAKE) --no-print-directory das_group_eco > $(CHECKS)/das_group_eco.log 2>&1 \
+	  $(call failed,build das_group_eco); tail -12 $(CHECKS)/das_group_eco.log
+
+signoff_group_eco: signoff_group_eco_build
+	signoff run signoff/das_group.toml -D variant=eco > $(CHECKS)/signoff_das_group-eco.log 2>&1 \
+	  $(call failed,signoff run das_group-eco); tail -3 $(CHECKS)/signoff_das_group-eco.log
+
+# The top's ECO needs the partition's ECO views; without them it would build
+# them itself, so it stops instead.
+signoff_top_eco_build: $(TOP_FINAL) signoff_group_eco_build
+	if [ -e $(ECO_GROUP_VIEW) ]; then \
+	  $(MAKE) --no-print-directory das_top_eco > $(CHECKS)/das_top_eco.log 2>&1 \
+	    $(call failed,build das_top_eco); tail -12 $(CHECKS)/das_top_eco.log; \
+	else echo "build das_top_eco: no ECO partition views" >> $(FAILURES); fi
+
+signoff_top_eco: signoff_top_eco_build signoff_group_eco
+	signoff run signoff/das_top.toml -D variant=eco > $(CHECKS)/signoff_das_top-eco.log 2>&1 \
+	  $(call failed,signoff run das_top-eco); tail -3 $(CHECKS)/signoff_das_top-eco.log
+
+# Own checks of the ECO builds: flat timing and clocks at the raised
+# capacitance, and each level's floorplan with the macro placement held to
+# the frozen database. Scan flush and the reset X check read the frozen
+# netlists only; the ECO's logic is held to the frozen one by the sign-off's
+# equivalence check.
+signoff_checks_eco: signoff_top_eco
+	scripts/flat_timing.sh -o $(CHECKS)/flat_timing_eco \
+	  --top-netlist $(SIGNOFF)/das_top-eco/layout/final.v --group-netlist $(SIGNOFF)/das_group-eco/layout/final.v \
+	  --top-spef-slow $(SIGNOFF)/das_top-eco/parasitics/slow_1p08V_125C.spef \
+	  --top-spef-fast $(SIGNOFF)/das_top-eco/parasitics/fast_1p32V_m40C.spef \
+	  --group-spef-slow $(SIGNOFF)/das_group-eco/parasitics/slow_1p08V_125C.spef \
+	  --group-spef-fast $(SIGNOFF)/das_group-eco/parasitics/fast_1p32V_m40C.spef \
+	  $(call failed,flat timing ECO)
+	scripts/clock_report.sh -o $(CHECKS)/clock_das_group_eco das_group $(ECO_GROUP_RESULTS)/6_final.odb \
+	  $(SIGNOFF)/das_group-eco/parasitics/slow_1p08V_125C.spef $(SIGNOFF)/das_group-eco/parasitics/fast_1p32V_m40C.spef \
+	  $(call failed,clock report das_group ECO)
+	scripts/clock_report.sh -o $(CHECKS)/clock_das_top_eco das_top $(ECO_TOP_RESULTS)/6_final.odb \
+	  $(CHECKS)/clock_das_group_eco/clock_report.txt \
+	  $(SIGNOFF)/das_top-eco/parasitics/slow_1p08V_125C.spef $(SIGNOFF)/das_top-eco/parasitics/fast_1p32V_m40C.spef \
+	  $(call failed,clock report das_top ECO)
+	CHECK_DATABASE=$(ECO_GROUP_RESULTS)/6_final.odb CHECK_CONFIG=$(GROUP_CONFIG) CHECK_UTILIZATION=report \
+	  CHECK_FROZEN=$(GROUP_RESULTS)/6_final.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl $(call failed,floorplan das_group ECO)
+	CHECK_DATABASE=$(ECO_TOP_RESULTS)/6_final.odb CHECK_CONFIG=$(TOP_CONFIG) \
+	  CHECK_FROZEN=$(TOP_RESULTS)/6_final.odb \
+	  $(TOP_OPENROAD) scripts/check_top.tcl $(call failed,floorplan das_top ECO)

@@ -16,22 +16,39 @@ das_group,setup_slack_ns,0.234513
 das_group,synth_cells,20601
 das_group,timed_endpoints,7604
 das_group,wire_length_um,1.3171e+06
+das_group-eco,bench_depths_per_read,2
+das_group-eco,bench_exchange_latency_late,45
+das_group-eco,bench_exchange_latency_max,42
+das_group-eco,bench_tx_latency_cycles,2
+das_group-eco,bench_window_cycles,37142
+das_group-eco,cell_area_um2,358946
+das_group-eco,core_area_um2,1.71773e+06
+das_group-eco,die_area_um2,1.74966e+06
+das_group-eco,excepted_endpoints,0
+das_group-eco,exceptions,4
+das_group-eco,hold_slack_ns,0.042275
+das_group-eco,period_ns,8.695
+das_group-eco,power_mw,15.8786
+das_group-eco,setup_slack_ns,0.220933
+das_group-eco,synth_cells,20622
+das_group-eco,timed_endpoints,7604
+das_group-eco,wire_length_um,1.3232e+06
 das_top,bench_depths_per_read,2
 das_top,bench_exchange_latency_late,45
 das_top,bench_exchange_latency_max,42
 das_top,bench_tx_latency_cycles,2
 das_top,bench_window_cycles,37142
-das_top,cell_area_um2,567161
+das_top,cell_area_um2,563264
 das_top,core_area_um2,9.97833e+06
 das_top,die_area_um2,9.97833e+06
 das_top,excepted_endpoints,4926
 das_top,exceptions,30
-das_top,hold_slack_ns,-0.016304
+das_top,hold_slack_ns,-0.028924
 das_top,max_delays_ns,105.361
 das_top,period_ns,8.695
-das_top,power_mw,100.467
-das_top,setup_slack_ns,-0.587404
-das_top,synth_cells,18843
+das_top,power_mw,104.603
+das_top,setup_slack_ns,0.162029
+das_top,synth_cells,18861
 das_top,timed_endpoints,26557
 das_top,window_cycles_at_two_depths,37142
-das_top,wire_length_um,2.36986e+06
+das_top,wire_length_um,2.44869e+06

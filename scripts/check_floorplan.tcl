@@ -4,6 +4,8 @@
 
 # Run in openroad with CHECK_DATABASE (a placed .odb) and CHECK_CONFIG (the
 # flow's config.mk).
+# With CHECK_FROZEN (the frozen routed .odb that an ECO build started from),
+# the macro placement is held to it (frozen_macros.tcl).
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -477,6 +479,14 @@ if {$stitched != $scan_total} {
   fail "$stitched of $scan_total scan flip-flops in chains"
 } else {
   pass "all $scan_total scan flip-flops in chains of at most $chain_limit"
+}
+
+# ----------------------------------------------------------------------------
+# Frozen macros
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(CHECK_FROZEN)]} {
+  source [file join [file dirname [info script]] frozen_macros.tcl]
 }
 
 # ----------------------------------------------------------------------------

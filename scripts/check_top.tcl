@@ -4,6 +4,8 @@
 
 # Run in openroad with CHECK_DATABASE (a placed or routed .odb of das_top)
 # and CHECK_CONFIG (the top's config.mk).
+# With CHECK_FROZEN (the frozen routed .odb that an ECO build started from),
+# the macro placement is held to it (frozen_macros.tcl).
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -782,6 +784,14 @@ puts [format "note: utilization %.2f%% (cells %.0f um2, partitions and macros %.
   [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 if {$unplaced} {
   fail "$unplaced instances unplaced"
+}
+
+# ----------------------------------------------------------------------------
+# Frozen macros
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(CHECK_FROZEN)]} {
+  source [file join [file dirname [info script]] frozen_macros.tcl]
 }
 
 # ----------------------------------------------------------------------------

@@ -151,7 +151,7 @@ $(TOP_ECO): | $(TOP_DRT)
 	  ECO_ROUTING_TCL="flow/lib/fastroute.tcl" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_RCX_RULES=$(KIT)/rcx_patterns.rules \
 	  ECO_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef ECO_SDC=flow/das_top/flow.sdc \
-	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
 	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
 	  $(TOP_OPENROAD) flow/lib/eco.tcl > $(TOP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(TOP)/eco_$(phase).log; exit 1; };) \

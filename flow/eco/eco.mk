@@ -105,7 +105,7 @@ $(ECO_GROUP_REPAIR): | $(ECO_GROUP_SWAP)
 	  ECO_DONT_USE="$(KIT_UPDATE_DONT_USE)" ECO_ROUTING_TCL="flow/lib/fastroute.tcl flow/das_group/route.tcl" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ECO_RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	  ECO_TECH_LEF=$(KIT_UPDATE)/lef/sg13g2_tech.lef ECO_SDC=flow/das_group/flow.sdc \
-	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
 	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(KIT_UPDATE) PROJECT_ROOT=$(CURDIR) \
 	  $(OPENROAD) flow/lib/eco.tcl > $(ECO_GROUP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(ECO_GROUP)/eco_$(phase).log; exit 1; };) \
@@ -221,7 +221,7 @@ $(ECO_TOP_REPAIR): | $(ECO_TOP_SWAP)
 	  ECO_DONT_USE="$(KIT_UPDATE_DONT_USE)" ECO_ROUTING_TCL="flow/lib/fastroute.tcl" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 	  ECO_TECH_LEF=$(KIT_UPDATE)/lef/sg13g2_tech.lef ECO_SDC=flow/das_top/flow.sdc \
-	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
 	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(KIT_UPDATE) PROJECT_ROOT=$(CURDIR) \
 	  $(TOP_OPENROAD) flow/lib/eco.tcl > $(ECO_TOP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(ECO_TOP)/eco_$(phase).log; exit 1; };) \

@@ -211,6 +211,69 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   restore_parasitics
 }
+
+# Hold endpoints that the resizer leaves
+# The resizer stops on a few scan inputs driven straight from a register on
+# another gated clock (RSZ-0064, the top's left-FIFO head words), where it
+# finds no buffer position that it accepts. Each endpoint still under the
+# floor below at either corner gets a delay cell in front of its own pin,
+# placed at its register and legalized with the other new cells, when the
+# pin's setup slack leaves room for the cell's slow-corner delay.
+set hold_floor 0.02
+set hold_setup_room 1.5
+proc hold_delay_cells {} {
+  set master [[ord::get_db] findMaster $::env(ECO_HOLD_CELL)]
+  if {$master eq "NULL"} {
+    error "eco: hold delay cell $::env(ECO_HOLD_CELL) not in the libraries"
+  }
+  # The endpoints first, then their setup slack and pins: another timing
+  # query or a change of the netlist frees the paths found.
+  set endpoints [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::hold_floor \
+                      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    if {![dict exists $endpoints $name]} {
+      dict set endpoints $name [expr {[$path_end slack] * 1e9}]
+    }
+  }
+  dict for {name hold} $endpoints {
+    set pin [get_pins $name]
+    dict set endpoints $name [list $hold [get_property $pin slack_max] [sta::sta_to_db_pin $pin]]
+  }
+  set inserted 0
+  set skipped 0
+  dict for {name endpoint} $endpoints {
+    lassign $endpoint hold setup iterm
+    if {$iterm eq "NULL" || $setup < $::hold_setup_room} {
+      puts [format "eco: hold %.3f ns at %s left (setup slack %.3f ns)" $hold $name $setup]
+      incr skipped
+      continue
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    set index $inserted
+    while {[$::block findInst eco_hold_dly_$index] ne "NULL"} {
+      incr index
+    }
+    set cell [odb::dbInst_create $::block $master eco_hold_dly_$index]
+    set cell_net [odb::dbNet_create $::block eco_hold_net_$index]
+    $iterm disconnect
+    $iterm connect $cell_net
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $cell_net
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    puts [format "eco: hold %.3f ns at %s, delay cell eco_hold_dly_%d (setup slack %.3f ns)" \
+      $hold $name $index $setup]
+    incr inserted
+  }
+  puts "eco: hold delay cells $inserted inserted, $skipped endpoints left"
+  return $inserted
+}
+if {[hold_delay_cells]} {
+  restore_parasitics
+}
 report_round repair
 
 # Legalization

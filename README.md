@@ -142,19 +142,25 @@ Other targets:
 | `make das_group` | the partition to GDS and its views, with the floorplan check |
 | `make das_top` | the top to GDS, with the partition's GDS merged in |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the own checks |
+| `make das_group_eco`, `make das_top_eco` | the kit-update ECO build of each level from its frozen routed database |
+| `make -j3 signoff` | every level, frozen and ECO, from a clean checkout to GDS, then `signoff run` on each build and the own checks |
 
-`make signoff` runs, after the layouts, `signoff run` on both levels, flat timing across the
-hierarchy (`scripts/flat_timing.sh`), the clock report of each level and across levels
-(`scripts/clock_report.sh`), the scan shift simulation on the final netlists
-(`scripts/scan_flush.sh`), the four-state reset check (`scripts/reset_xcheck.sh`), and the
-floorplan, pin and chain checks of both routed levels (`scripts/check_floorplan.tcl`,
-`scripts/check_top.tcl`). Every step runs when one before it fails, and the target fails at the
-end if any did. From the stage times of the runs of 2026-12-21 (eight threads, on a machine
-shared with other runs) it takes about five and a half hours: about 90 minutes for the
-partition's layout, 80 for the top's, 75 for the partition's sign-off run (most of it DRC with
-the extra rules), about 50 for the top's and 15 for the own checks. Detailed routing and the ECO
-round, which routes again after its repair and after each antenna round, take most of each
-layout.
+`make -j3 signoff` builds both levels, then the kit-update ECO build of each
+(`flow/eco/eco.mk`), and runs `signoff run` on the four builds (`-D variant=eco` for the ECO
+ones), flat timing across the hierarchy (`scripts/flat_timing.sh`), the clock report of each
+level and across levels (`scripts/clock_report.sh`), the scan shift simulation on the final
+netlists (`scripts/scan_flush.sh`), the four-state reset check (`scripts/reset_xcheck.sh`), and
+the floorplan, pin and chain checks of the routed levels (`scripts/check_floorplan.tcl`,
+`scripts/check_top.tcl`; for the ECO builds with the macro placement held to the frozen database
+by `scripts/frozen_macros.tcl`). Flat timing and the clock reports run on the ECO builds too; the
+scan and reset simulations read the frozen netlists only. Every step runs when one before it
+fails, and the target fails at the end if any did; each sign-off log is in `build/checks/`.
+With `-j3` the partition's sign-off and ECO build run beside the top's layout, and the top's
+sign-off beside its ECO build. From the stage times of the runs of 2026-12-21 (eight threads, on
+a machine shared with other runs): about 90 minutes for the partition's layout, 80 for the
+top's, 75 for the partition's sign-off run (most of it DRC with the extra rules), about 50 for
+the top's, about 60 for the partition's ECO build and 15 for the own checks. Detailed routing
+and the ECO round, which routes again after its repair and after each antenna round, take most
+of each layout.
 
 `build/` is where every run writes. It may be a link to a folder outside the checkout.
