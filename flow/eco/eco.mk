@@ -248,3 +248,55 @@ $(ECO_TOP_FINAL): | $(ECO_TOP_REPAIR) $(ECO_GROUP_FINAL)
 
 das_top_eco_clean:
 	rm -rf $(ECO_TOP)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO builds
+# ----------------------------------------------------------------------------
+# As for the frozen builds: GDS, LEF, Liberty of each corner (one session per
+# corner, on the updated kit's Liberty and the ECO round's extraction),
+# netlist, SPEF and SDC. `make handoff` writes the frozen and the ECO builds;
+# run it without -j, since an ECO rule builds its frozen database only when
+# it is missing.
+
+ECO_GROUP_HANDOFF := $(BUILD)/handoff/das_group_eco
+ECO_TOP_HANDOFF   := $(BUILD)/handoff/das_top_eco
+ECO_TOP_SPEF_slow := $(ECO_TOP_REPORTS)/eco/after_slow.spef
+ECO_TOP_SPEF_typ  := $(ECO_TOP_RESULTS)/6_final.spef
+ECO_TOP_SPEF_fast := $(ECO_TOP_REPORTS)/eco/after_fast.spef
+
+.PHONY: das_group_eco_handoff das_top_eco_handoff
+handoff: das_group_eco_handoff das_top_eco_handoff
+
+das_group_eco_handoff: $(ECO_GROUP_VIEW)
+	@mkdir -p $(ECO_GROUP_HANDOFF)
+	cp $(ECO_GROUP_RESULTS)/6_final.gds $(ECO_GROUP_HANDOFF)/das_group.gds
+	cp $(ECO_GROUP_RESULTS)/6_final.v $(ECO_GROUP_HANDOFF)/das_group.v
+	cp $(ECO_GROUP_RESULTS)/6_final.spef $(ECO_GROUP_HANDOFF)/das_group.spef
+	cp $(ECO_GROUP_RESULTS)/6_final.sdc $(ECO_GROUP_HANDOFF)/das_group.sdc
+	cp $(ECO_GROUP_VIEWS)/das_group.lef $(ECO_GROUP_VIEWS)/das_group_slow.lib \
+	   $(ECO_GROUP_VIEWS)/das_group_typ.lib $(ECO_GROUP_VIEWS)/das_group_fast.lib $(ECO_GROUP_HANDOFF)/
+	@ls $(ECO_GROUP_HANDOFF)
+
+das_top_eco_handoff: $(ECO_TOP_FINAL)
+	@mkdir -p $(ECO_TOP_HANDOFF)
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_HANDOFF)/das_top.gds
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_HANDOFF)/das_top.v
+	cp $(ECO_TOP_RESULTS)/6_final.spef $(ECO_TOP_HANDOFF)/das_top.spef
+	cp $(ECO_TOP_RESULTS)/6_final.sdc $(ECO_TOP_HANDOFF)/das_top.sdc
+	VIEW_DATABASE=$(ECO_TOP_RESULTS)/6_final.odb VIEW_CORNER=lef VIEW_OUTPUT=$(ECO_TOP_HANDOFF)/das_top.lef \
+	  $(TOP_OPENROAD) flow/lib/abstract.tcl > $(ECO_TOP_HANDOFF)/lef.log 2>&1
+	$(foreach corner,slow typ fast,\
+	  VIEW_DATABASE=$(ECO_TOP_RESULTS)/6_final.odb VIEW_CORNER=$(corner) VIEW_SPEF=$(ECO_TOP_SPEF_$(corner)) \
+	    VIEW_TREE=1 VIEW_LIBERTY="$(KIT_UPDATE_LIBERTY_$(corner)) $(ECO_GROUP_VIEWS)/das_group_$(corner).lib" \
+	    VIEW_SDC=flow/das_top/flow.sdc VIEW_OUTPUT=$(ECO_TOP_HANDOFF)/das_top_$(corner).lib \
+	    PLATFORM_DIR=$(KIT_UPDATE) PROJECT_ROOT=$(CURDIR) \
+	    $(TOP_OPENROAD) flow/lib/abstract.tcl > $(ECO_TOP_HANDOFF)/$(corner).log 2>&1 \
+	    || { tail -20 $(ECO_TOP_HANDOFF)/$(corner).log; exit 1; };)
+	@ls $(ECO_TOP_HANDOFF)
+
+# Timing note of the ECO builds from the sign-off runs of all four builds
+# (RUN names the run for the note)
+.PHONY: eco_timing_note
+eco_timing_note:
+	python3 scripts/eco_timing_note.py --signoff $(SIGNOFF) --build $(BUILD) \
+	  --run "$(RUN)" --output doc/eco_timing.rst
