@@ -52,6 +52,75 @@ set_propagated_clock [all_clocks]
 read_parasitics
 
 # ----------------------------------------------------------------------------
+# Parasitics of the copies
+# ----------------------------------------------------------------------------
+# The copies read one partition SPEF, so their annotation must match. A copy
+# whose read is lost, or a top read after the copies, leaves boundary nets
+# partly annotated, and those nets are then timed with no wire at all. The
+# core clock nets may differ by 10%, because the top's spine stubs to the four
+# pins add 1.5 to 6 fF to the partition's 80 fF (slow corner). Wire
+# capacitance is known only after the delays are found, so the design is
+# timed first.
+
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  sta::worst_slack_cmd max
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  puts -nonewline $annotation
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "flat_design: FAIL, no parasitic annotation count"
+    exit 1
+  }
+
+  set scene [sta::cmd_scene]
+  set copy_parasitics {}
+  foreach copy $copies {
+    set wired 0
+    foreach net [get_nets $copy/*] {
+      if {[$net wire_capacitance $scene max] > 0} {
+        incr wired
+      }
+    }
+    set bare 0
+    foreach pin [get_pins $copy/*] {
+      set net [$pin net]
+      if {$net ne "NULL" && [$net wire_capacitance $scene max] <= 0} {
+        incr bare
+      }
+    }
+    set clock_wire [expr {[[get_nets $copy/clk_core] wire_capacitance $scene max] * 1e12}]
+    dict set copy_parasitics $copy [list $clock_wire $wired $bare]
+    puts [format "flat_design: %-9s  clk_core wire %.4f pF  %6d nets with wire  %3d boundary nets without" \
+      $copy $clock_wire $wired $bare]
+  }
+
+  set largest [tcl::mathfunc::max {*}[lmap {copy entry} $copy_parasitics {lindex $entry 0}]]
+  set first [lindex $copies 0]
+  set first_wired [lindex [dict get $copy_parasitics $first] 1]
+  set problems {}
+  if {$partial} {
+    lappend problems "$partial drivers miss loads in their parasitics"
+  }
+  dict for {copy entry} $copy_parasitics {
+    lassign $entry clock_wire wired bare
+    if {$clock_wire < 0.9 * $largest || $clock_wire <= 0} {
+      lappend problems [format "%s clk_core wire %.4f pF, largest copy %.4f pF" $copy $clock_wire $largest]
+    }
+    if {$wired != $first_wired} {
+      lappend problems "$copy has $wired nets with wire, $first has $first_wired"
+    }
+    if {$bare} {
+      lappend problems "$copy has $bare boundary nets without wire"
+    }
+  }
+  if {[llength $problems]} {
+    puts "flat_design: FAIL, parasitics incomplete: [join $problems {; }]"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrival by level
 # ----------------------------------------------------------------------------
 # Rising-edge arrival at the clock pin of each standard-cell register, midway

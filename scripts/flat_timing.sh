@@ -79,7 +79,7 @@ fi
 
 mkdir -p "$output"
 rm -f "$output"/summary_*.txt "$output"/crossing_*.txt "$output"/scan_*.txt "$output"/clocks_*.txt \
-  "$output"/worst_*.txt "$output"/boundary_*.txt
+  "$output"/worst_*.txt "$output"/boundary_*.txt "$output"/parasitics_*.txt
 
 # ----------------------------------------------------------------------------
 # One session a mode and corner, two at a time
@@ -111,11 +111,17 @@ done
 
 wait
 
-# A session has run when it wrote its slack, its crossings and its clocks.
+# A session has run when it wrote its slack, its crossings, its clocks and,
+# with SPEF, the copies' wire.
 failed=0
 for tag in "${sessions[@]}"; do
-  for file in summary_$tag clocks_$tag crossing_${tag}_setup crossing_${tag}_hold scan_${tag}_hold; do
+  files="summary_$tag clocks_$tag crossing_${tag}_setup crossing_${tag}_hold scan_${tag}_hold"
+  if [[ $parasitics -eq 1 ]]; then
+    files+=" parasitics_$tag"
+  fi
+  for file in $files; do
     if [[ ! -s $output/$file.txt ]]; then
+      grep '^flat_design' "$output/$tag.log"
       echo "flat_timing: the $tag session failed, no $file.txt (see $output/$tag.log)"
       failed=1
       break
@@ -145,6 +151,16 @@ done
   for tag in "${sessions[@]}"; do
     cat "$output/summary_$tag.txt" 2>/dev/null
   done
+  if [[ $parasitics -eq 1 ]]; then
+    echo
+    echo "Wire of each copy: the core clock net in pF, the copy's nets with wire"
+    echo "capacitance, and its boundary nets without."
+    echo
+    printf "%-6s  %-6s  %-9s  %9s  %7s  %8s\n" mode corner copy clk_core wired unwired
+    for tag in "${sessions[@]}"; do
+      cat "$output/parasitics_$tag.txt" 2>/dev/null
+    done
+  fi
   echo
   echo "Clock arrival at the registers of each level, in ns, midway between early"
   echo "and late. The port delays count from the reference, which the SDC takes"

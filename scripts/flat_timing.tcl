@@ -8,8 +8,15 @@ set output $::env(FLAT_OUTPUT)
 set tag    ${mode}_$corner
 
 source [file join [file dirname [info script]] flat_design.tcl]
+
+# Wire of the copies
 if {$::env(FLAT_TOP_SPEF) ne ""} {
-  report_parasitic_annotation
+  set file [open $output/parasitics_$tag.txt w]
+  dict for {copy entry} $copy_parasitics {
+    lassign $entry clock_wire wired bare
+    puts $file [format "%-6s  %-6s  %-9s  %9.4f  %7d  %8d" $mode $corner $copy $clock_wire $wired $bare]
+  }
+  close $file
 }
 
 # ----------------------------------------------------------------------------
