@@ -8,8 +8,9 @@
 # given a balanced spine along the band's south edge: a root buffer midway
 # between the middle two partitions, one buffer midway between each pair and
 # one beside each partition's clock pin. The tree builder then balances the
-# spine's root against the band's registers, using the insertion delay that
-# the partition views give.
+# band's registers against the spine, using the insertion delay that the
+# partition views give, and clock.tcl delays the spine's root by what that
+# figure overstates.
 #
 # clk_tx serves the two transmit registers at the west and east edges and the
 # reset synchronizer near the clock pins, which the tree builder had put on
@@ -35,6 +36,17 @@ proc add_tap {input_net x y} {
   $inst setPlacementStatus PLACED
   return $net
 }
+
+# ----------------------------------------------------------------------------
+# Clock wire estimates
+# ----------------------------------------------------------------------------
+# With the kit's clock wire values (2.49 ohm/um, 0.145 fF/um) the estimates
+# put the partition pins of the routed closure run 3 0.59 ns and its
+# registers 0.33 ns later than sign-off extraction, so the tree builder
+# balanced the registers against a spine that routing made faster. These
+# values bring both within 0.02 ns of extraction on that layout at the slow
+# and fast corners. They hold for this session only.
+set_wire_rc -clock -resistance 0.4e-3 -capacitance 1.5e-4
 
 # ----------------------------------------------------------------------------
 # Partition spine
