@@ -69,4 +69,5 @@ das_top-eco,power_mw,106.869
 das_top-eco,setup_slack_ns,0.095183
 das_top-eco,synth_cells,19055
 das_top-eco,timed_endpoints,26563
+das_top-eco,window_cycles_at_two_depths,37142
 das_top-eco,wire_length_um,2.46376e+06
