@@ -18,6 +18,27 @@ The transmit bus keeps the transmit block's pin order. Bit i stands at the same 
 and east edges, from bit 0 at the south end to bit 95 at the north end, as listed in
 ``doc/tx_pin_order.rst``.
 
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels, frozen and after the kit update, into
+``build/handoff/``. The frozen build is timed with the installed kit and the ECO build with the
+updated kit (banned cells removed, wire capacitance raised). A chip that uses the updated kit
+takes the ECO views.
+
+=============================== ===============================================================
+Folder                          Contents
+=============================== ===============================================================
+das_top, das_top_eco            das_top.gds (partition layout merged), das_top.lef,
+                                das_top_{slow,typ,fast}.lib, das_top.v, das_top.spef, das_top.sdc
+das_group, das_group_eco        the same for one partition copy
+=============================== ===============================================================
+
+Each Liberty view is written in its own session with one corner loaded. The slow and fast views
+read the ECO round's extraction at that corner (maximum and minimum RC), and the typical view reads
+the flow's final extraction. The clock trees are propagated when the views are written, so the
+arcs from the clock pins include the block's insertion delay listed under Clock insertion delay.
+
 Clocks and resets
 =================
 
@@ -87,5 +108,61 @@ tx_in, tx_out                clk_tx        3.0 ns
 reg_*                        clk_reg       18 ns
 ============================ ============= ====================================================
 
-The timing views of the block come from the flow's abstract of each level, one corner a session.
-They rest on placed databases until both levels are routed, so they are estimates.
+The timing views come from the routed databases of the sign-off run of record, one corner per
+session.
+
+Clock insertion delay
+---------------------
+
+The mean clock arrival at the registers, measured from the clock ports by sign-off on the run of
+record, is listed below. Port budgets count from these arrivals.
+
+============= ========= ========== ========== ========== =====================================
+Build         Clock     Slow       Typical    Fast       Measured at
+============= ========= ========== ========== ========== =====================================
+das_top       clk_core  5.107 ns   3.253 ns   2.254 ns   the top's 4,376 core registers
+das_top       clk_tx    1.768 ns   1.140 ns   0.785 ns   194 transmit registers
+das_top       clk_reg   0.830 ns   0.519 ns   0.343 ns   87 register-port registers
+das_group     clk_core  2.618 ns   1.659 ns   1.129 ns   its 1,681 registers, from its clock pin
+das_group-eco clk_core  2.613 ns   1.687 ns   1.168 ns   the same, after the kit update
+============= ========= ========== ========== ========== =====================================
+
+The partitions' registers receive ``clk_core`` 0.42 to 0.54 ns (slow) before the top's registers,
+against a budget of 0.05 ns. Sign-off times the top through the partitions' views and passes. A
+flat analysis that counts the port budgets from the mean of all registers sees the inputs 0.26 ns
+earlier and misses hold at four exchange inputs (section Known limits).
+
+Power
+=====
+
+Power enters on the VDD and VSS pin shapes of the top's grid. The static IR-drop limit of 3% per rail
+is shared as 1.5% inside each partition and 1.5% in the top. The figures below come from sign-off's
+power and IR checks on the run of record, with the activity of the bench's workload.
+
+==================== ============ ============ ============ ==========================
+Build                Power        IR drop VSS  IR drop VDD  Limit
+==================== ============ ============ ============ ==========================
+das_top (all levels) 104.6 mW     0.198%       0.140%       1.5% at the top
+das_group            15.57 mW     0.125%       0.119%       1.5% in the partition
+das_group-eco        15.88 mW     0.129%       0.122%       1.5% in the partition
+==================== ============ ============ ============ ==========================
+
+The top's power counts each partition copy with its own run's power, and the SRAM macros with
+62.5 mW of it. The kit's SRAM Liberty states the read-data output limit as 6.4e-14 in pF units;
+the flow and the views use 0.064 pF.
+
+Known limits
+============
+
+The limits below are known from the sign-off run of record (``runs/signoff_run.rst``).
+
+* The partitions' registers receive ``clk_core`` 0.42 to 0.54 ns (slow) and 0.17 to 0.24 ns
+  (fast) before the top's registers, against a budget of 0.05 ns. The block's sign-off through the
+  partition views passes, but a flat analysis of the whole block that counts the port budgets from
+  the mean of all registers misses hold by up to 0.091 ns at the left FIFO's input registers of
+  ``exch_in_data`` bits 31 and 45 to 47 and at the queues' ``out_valid`` registers. A chip-level analysis should take the port budgets
+  from the views, or count them from the top's own registers.
+* The views hold the block's timing at the corners of the sign-off run only (slow 1.08 V 125 C,
+  typical 1.2 V 25 C, fast 1.32 V -40 C, the SRAM at -55 C).
+* Scan shift has been simulated on the final netlists of the frozen builds, and the reset X check
+  on the RTL. The ECO builds are held to the frozen logic by sign-off's equivalence check.

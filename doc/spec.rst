@@ -361,10 +361,22 @@ partition clock pins 0.05 ns  row and drain hops count from each copy's mean, ho
 partition offset     0.05 ns  paths between the levels count from each level's mean, hold margin
 ==================== ======== ====================================================================
 
-In the routed top of commit c009545 the mean arrivals at the four partitions' registers lie
-within 0.07 ns of each other at the slow corner (flat timing), where they were 0.41 ns
-apart before the spine. They arrive 0.43 to 0.50 ns before the top's mean at the slow corner and
-0.17 to 0.21 ns at the fast corner, so the offset budget is still missed.
+In the sign-off run of record (commit af47011) the four partition pins lie within 0.036 ns of
+each other at the slow corner (0.019 ns fast), where they were 0.49 ns apart before the spine. The
+partitions' registers arrive 0.42 to 0.54 ns before the top's mean at the slow corner and 0.17 to
+0.24 ns at the fast corner, so the offset budget is missed. Two errors add up. The tree builder
+takes a partition's insertion delay from its view's latest register (2.465 ns at the slow corner)
+instead of the mean (2.24 ns), and it estimates the long spine wires with the kit's clock wire
+values, which put the partition pins 0.59 ns and the top's registers 0.33 ns later than sign-off
+extracts them.
+
+The flow after that run corrects both. The clock tree session estimates clock wires with 0.4
+ohm/um and 0.15 fF/um, which bring pins and registers within 0.02 ns of extraction on the routed
+top, and after the tree ``flow/das_top/clock.tcl`` puts buffers in front of the spine's root until
+the partitions' mean arrival, taken 0.65 of the way from the view's earliest to its latest
+register, meets the top's registers' at both corners. On the placement of closure run 3, routed
+but before the ECO round, this gave offsets of +0.05 to +0.07 ns (slow) and +0.04 to +0.05 ns
+(fast) and a pin spread of 0.032 ns. It has not yet been through a sign-off run.
 
 Floorplan
 =========
@@ -394,6 +406,29 @@ die width                            2 x 57.6 + 4 x 940.8 + 3 x 38.4 = 3,993.6 u
 die height                           37.8 (south strip) + 1,859.76 + 601.02 (band) = 2,498.58 um
 die                                  3,993.6 x 2,498.58 um (1.60:1), 9.98 mm2
 ==================================== =========================================================
+
+The cell counts measured on the sign-off run of record (``runs/signoff_run.rst``) are compared
+with the statement of work's estimates below. Logic cells are the synthesized gates, flip-flops and
+clock gates, buffers and ties aside, which sign-off's size check holds to the planned figure (the
+ceiling column). Placed cells are sign-off's count of the final database, with the clock tree,
+repair, hold and port buffers.
+
+========================== =============== ============== ============== =========================
+Level                      Estimate        Logic cells    Placed cells   Ceiling
+========================== =============== ============== ============== =========================
+das_group (one copy)       16,000          19,557         25,423         32,000
+das_top (own cells)        14,000          16,996         29,559         28,000
+all levels                 about 78,000    95,224         131,251        none stated
+========================== =============== ============== ============== =========================
+
+Both levels exceed the estimate by about a fifth. Most of the partition is the apodization unit
+(13,056 cells) and the row (4,954), which both about double at two depths per read, the planned
+setting. At one
+depth per read the partition synthesizes to 9,793 cells (``runs/das_group_cells.txt``). The top's
+16,996 logic cells are 4,657 flip-flops (1,706 of them in the register file, 1,420 in the exchange
+and 1,205 in the delay generator), 23 clock gates and 12,316 gates. Its gates are synthesized flat,
+so their excess is not split by unit. The all-levels count takes the four copies' logic cells and
+the top's, as sign-off counts them.
 
 The 52% utilization (cells and macros over the core) is the partition floorplan's design point
 and is held at placement, within 1.5 points. The clock tree, hold buffers, antenna diodes and ECO

@@ -12,33 +12,37 @@ Each row is one flow run that decided something, at the commit named. Slack is a
 Hold is at the fast corner. Overflow is the global router's, where it ran. The runs are listed
 below.
 
-=========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
-Level       Commit   Stage reached WNS (ns)  TNS (ns)  Hold WNS Overflow  DRC   Cell area um2 Record
-=========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
-das_group   (work)   global route  n/a       n/a       n/a      3,805     n/a   n/a           `group_outline`_
-das_group   d3a4be2  placement     +0.575    0.000     -0.575   not run   n/a   298,833       `group_outline`_
-das_top     d3a4be2  placement     -0.093    -0.093    +0.015   not run   n/a   480,480       `top_placement`_
-das_group   edf97ae  clock tree    +0.287    0.000     +0.026   not run   n/a   331,400       `group_route`_
-das_group   edf97ae  global route  n/a       n/a       n/a      3,050     n/a   n/a           `group_route`_
-das_group   be73ca5  global route  -0.105    -0.270    -0.218   0         n/a   n/a           `group_route`_
-das_group   fecfdd2  final         +0.007    0.000     +0.021   0         106   333,543       `group_signoff`_
-das_group   fecfdd2  sign-off      -0.279    -0.683    +0.013   0         106   333,543       `group_signoff`_
-das_top     fecfdd2  global route  n/a       n/a       n/a      2,546     n/a   n/a           `top_trial`_
-das_group   57452ca  global route  +0.327    0.000     +0.039   0         n/a   n/a           `group_signoff`_
-das_top     57452ca  detailed rt.  -0.353    n/a       n/a      0         0     n/a           `top_trial`_
-das_group   6c6b002  final (ECO)   -0.063    -0.091    +0.053   0         n/a   334,818       `group_signoff`_
-das_group   6c6b002  sign-off      -0.362    -1.025    +0.045   0         0     334,818       `group_signoff`_
-das_top     6c6b002  final (ECO)   -0.593    -1.441    +0.027   0         n/a   567,162       `top_signoff`_
-das_top     6c6b002  sign-off      -0.587    -1.422    -0.016   0         0     567,162       `top_signoff`_
-das_group   2e7948c  placement     +0.542    0.000     n/a      not run   n/a   310,063       `group_closure`_
-das_group   2e7948c  global route  +0.309    0.000     +0.036   0         n/a   n/a           `group_closure`_
-das_group   c67e383  final (ECO)   +0.253    0.000     +0.046   0         n/a   350,874       `group_closure`_
-das_group   a5cd80e  sign-off      +0.235    0.000     +0.042   0         0     351,952       `group_closure`_
-das_top     c009545  global route  +0.145    0.000     +0.015   0         n/a   n/a           `top_closure`_
-das_top     c009545  final (ECO)   +0.220    0.000     -0.026   0         n/a   n/a           `top_closure`_
-das_top     c009545  sign-off tmg  +0.162    0.000     -0.029   0         n/a   n/a           `top_closure`_
-das_top     c009545  sign-off      +0.162    0.000     -0.029   0         0     563,264       `top_closure`_
-=========== ======== ============= ========= ========= ======== ========= ===== ============= ==================
+============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
+Level         Commit   Stage reached WNS (ns)  TNS (ns)  Hold WNS Overflow  DRC   Cell area um2 Record
+============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
+das_group     (work)   global route  n/a       n/a       n/a      3,805     n/a   n/a           `group_outline`_
+das_group     d3a4be2  placement     +0.575    0.000     -0.575   not run   n/a   298,833       `group_outline`_
+das_top       d3a4be2  placement     -0.093    -0.093    +0.015   not run   n/a   480,480       `top_placement`_
+das_group     edf97ae  clock tree    +0.287    0.000     +0.026   not run   n/a   331,400       `group_route`_
+das_group     edf97ae  global route  n/a       n/a       n/a      3,050     n/a   n/a           `group_route`_
+das_group     be73ca5  global route  -0.105    -0.270    -0.218   0         n/a   n/a           `group_route`_
+das_group     fecfdd2  final         +0.007    0.000     +0.021   0         106   333,543       `group_signoff`_
+das_group     fecfdd2  sign-off      -0.279    -0.683    +0.013   0         106   333,543       `group_signoff`_
+das_top       fecfdd2  global route  n/a       n/a       n/a      2,546     n/a   n/a           `top_trial`_
+das_group     57452ca  global route  +0.327    0.000     +0.039   0         n/a   n/a           `group_signoff`_
+das_top       57452ca  detailed rt.  -0.353    n/a       n/a      0         0     n/a           `top_trial`_
+das_group     6c6b002  final (ECO)   -0.063    -0.091    +0.053   0         n/a   334,818       `group_signoff`_
+das_group     6c6b002  sign-off      -0.362    -1.025    +0.045   0         0     334,818       `group_signoff`_
+das_top       6c6b002  final (ECO)   -0.593    -1.441    +0.027   0         n/a   567,162       `top_signoff`_
+das_top       6c6b002  sign-off      -0.587    -1.422    -0.016   0         0     567,162       `top_signoff`_
+das_group     2e7948c  placement     +0.542    0.000     n/a      not run   n/a   310,063       `group_closure`_
+das_group     2e7948c  global route  +0.309    0.000     +0.036   0         n/a   n/a           `group_closure`_
+das_group     c67e383  final (ECO)   +0.253    0.000     +0.046   0         n/a   350,874       `group_closure`_
+das_group     a5cd80e  sign-off      +0.235    0.000     +0.042   0         0     351,952       `group_closure`_
+das_top       c009545  global route  +0.145    0.000     +0.015   0         n/a   n/a           `top_closure`_
+das_top       c009545  final (ECO)   +0.220    0.000     -0.026   0         n/a   n/a           `top_closure`_
+das_top       c009545  sign-off tmg  +0.162    0.000     -0.029   0         n/a   n/a           `top_closure`_
+das_top       c009545  sign-off      +0.162    0.000     -0.029   0         0     563,264       `top_closure`_
+das_group     af47011  sign-off      +0.235    0.000     +0.042   0         0     351,952       `signoff_run`_
+das_top       af47011  sign-off      +0.105    0.000     +0.010   0         0     563,937       `signoff_run`_
+das_group-eco af47011  sign-off      +0.221    0.000     +0.042   0         0     358,946       `signoff_run`_
+das_top-eco   af47011  sign-off      +0.095    0.000     +0.022   0         0     576,087       `signoff_run`_
+============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
 nominal extraction, and sign-off rows sign-off's own extraction (maximum RC at the slow corner), with
@@ -53,6 +57,7 @@ The first row is a trial global route on the placed partition at the planned wid
 run to judge the outline. Hold is repaired only from the clock tree on, so the partition's placed
 hold figure is before any repair.
 
+.. _signoff_run: signoff_run.rst
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst
@@ -84,5 +89,7 @@ Pictures
 
 ``das_group_placed.png`` and ``das_top_placed.png`` show the placed partition and top at commit
 d3a4be2, drawn by ``scripts/layout_picture.py`` from a DEF written out of ``3_place.odb``.
-``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of commit 6c6b002, drawn
-from the flow's ``6_final.def`` (the top with ``HIDE_LAYERS="TopMetal2 TopMetal1 TopVia"``).
+``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of the sign-off run of
+record (commit af47011), drawn by ``scripts/layout_picture.py`` from each level's ``6_final.gds``,
+so the top shows the partitions' layout merged (the top with ``HIDE_LAYERS="TopMetal1
+TopMetal2"``, the partition without TopMetal1).

@@ -1,7 +1,7 @@
 # ============================================================================
 # layout_picture.py  PNG picture of a placed or routed DEF
 # ============================================================================
-# Usage: python3 scripts/layout_picture.py DESIGN.def OUT.png WIDTH HEIGHT [LEF ...]
+# Usage: python3 scripts/layout_picture.py DESIGN.def|DESIGN.gds OUT.png WIDTH HEIGHT [LEF ...]
 # Run with the Python that has the klayout module ($PYTHON_EXE). HIDE_LAYERS
 # names layers to leave out, such as the top's power straps.
 
@@ -29,8 +29,12 @@ config.lef_files = [
 ] + extra_lefs
 config.produce_via_geometry = False
 
+# A GDS holds every level's layout, such as the top with its partitions merged
 view = lay.LayoutView()
-view.load_layout(def_file, options, True)
+if def_file.endswith(".gds"):
+    view.load_layout(def_file, True)
+else:
+    view.load_layout(def_file, options, True)
 view.load_layer_props(os.path.join(kit, "sg13g2.lyp"))
 view.max_hier()
 

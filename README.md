@@ -6,12 +6,13 @@ each transmit event and delay-and-sum beamforms them into 128 image columns at 1
 partial sums passed between four chips of a 128-element probe. The design is four copies of one
 channel-group partition (`das_group`) and a top level (`das_top`), with twenty 512x64 SRAM macros.
 
-![Routed top level: the band with its four macros along the north edge over the four partitions](runs/das_top_routed.png)
+![Routed top level with the four partitions merged](runs/das_top_routed.png)
 
-The picture shows the routed top level of commit c009545 without its TopMetal1 and TopMetal2
-grid: the band along the north edge with its four SRAM macros in one row and its routing, and
-under it the four `das_group` partitions from west to east, drawn as their abstracts. The routed
-partition (commit c67e383) is in [runs/das_group_routed.png](runs/das_group_routed.png).
+The picture shows the routed top level of the sign-off run of record (commit af47011) with the
+partitions' layout merged and without the TopMetal1 and TopMetal2 grid: the band along the north
+edge with its four SRAM macros in one row, and under it the four `das_group` partitions from west
+to east, each with its four echo macros in the south half. The routed partition alone is in
+[runs/das_group_routed.png](runs/das_group_routed.png).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are specified in
 [doc/interface.rst](doc/interface.rst), the integration notes are
@@ -21,46 +22,58 @@ protocol in [doc/model_check.rst](doc/model_check.rst).
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the latest measured figure and the
-run that gave it. Sign-off figures come from `signoff run` on the final layouts (extraction at
-maximum RC for the slow corner, 5% derates, the setup uncertainty). The partition's figures are
-from its full run of 2026-12-21 on the layout of commit c67e383 ([record](runs/group_closure.rst)).
-The top's are from the full run on the routed top of commit c009545 (the same partition), which
-reads the partition through its timing views ([record](runs/top_closure.rst)). The record figures
-in `runs/signoff.csv` are the partition's from this run and the top's from the previous full run.
+The targets of the statement of work are listed below against the figures of the sign-off run of
+record: `make -j3 signoff` from a clean checkout of commit af47011 on 2026-12-22
+([record](runs/signoff_run.rst)). Sign-off figures come from `signoff run` on the final layouts
+(extraction at maximum RC for the slow corner, 5% derates, the setup uncertainty); the top reads
+the partition through its timing views. ECO figures are those of the kit-update ECO builds,
+timed with the updated kit at the raised wire capacitance.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | +0.235 ns (das_group), +0.162 ns (das_top) | [partition](runs/group_closure.rst), [top](runs/top_closure.rst) |
-| Hold, fast and slow corners | no negative slack | das_group +0.042 ns (fast), +0.215 ns (slow); das_top -0.029 ns at the fast corner on 3 of 10,727 endpoints (scan inputs between left-FIFO head registers), +0.012 ns (slow) | same |
-| Transmit and register clocks | 150 MHz, 25 MHz | met at every corner in the top's timing run | [top](runs/top_closure.rst) |
-| Flat timing across the hierarchy | no negative slack | setup +0.162 ns; hold -0.052 ns (slow) and -0.069 ns (fast) inside the top, +0.179 ns at least across partition boundaries | `scripts/flat_timing.sh`, [top](runs/top_closure.rst) |
+| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | +0.235 ns (das_group), +0.105 ns (das_top); ECO +0.221 ns (das_group), +0.095 ns (das_top) | sign-off, [record](runs/signoff_run.rst) |
+| Hold, fast and slow corners | no negative slack | das_group +0.042 ns (fast), +0.215 ns (slow); das_top +0.010 ns (fast), +0.036 ns (slow); ECO das_group +0.042 ns, das_top +0.022 ns (fast), +0.024 ns (slow) | same |
+| Transmit and register clocks | 150 MHz, 25 MHz | met at every corner | same |
+| Flat timing across the hierarchy | no negative slack | setup +0.105 ns; hold -0.078 ns (slow) and -0.091 ns (fast) at exchange inputs inside the top; +0.212 ns at least across partition boundaries | `scripts/flat_timing.sh`, same |
+| Clock skew budgets (doc/spec.rst) | 0.52 ns in a level, 0.05 ns at the partition pins and between levels | 0.477 ns (top), 0.348 ns (partition), pins 0.036 ns; partitions 0.42 to 0.54 ns before the top's registers | `scripts/clock_report.sh`, same |
 | Window time | at most 50,000 cycles at two depths per read | 37,142 cycles | bench `test=workload`, sign-off runs |
 | Left partial to right output | at most 48 cycles, no back-pressure | 42 cycles (45 with a late group) | bench `test=workload`, `test=late` |
 | Transmit bus latency | exactly 2 clk_tx cycles | 2 | bench `test=workload` |
 | Depths per read | 1 to 2, planned 2 | 2 | [first synthesis](runs/README.rst) |
-| Partition cells | about 16,000 (ceiling 32,000) | 19,557 logic cells, buffers and ties aside | partition sign-off, size check |
-| Top cells | about 14,000 (ceiling 28,000) | 16,996 logic cells, 29,529 placed; 95,224 at all levels | [top](runs/top_closure.rst) |
+| Partition cells | about 16,000 (ceiling 32,000) | 19,557 logic cells, 25,423 placed | sign-off size check, [doc/spec.rst](doc/spec.rst) |
+| Top cells | about 14,000 (ceiling 28,000) | 16,996 logic cells, 29,559 placed; 95,224 logic cells at all levels | same |
 | Partition utilization | 52% at placement | 53.00% placed (judged), 55.38% routed (1.78 points of clock tree, 0.23 of hold buffers) | `scripts/check_floorplan.tcl` |
 | Outline | about 1.6:1 | 3,993.6 x 2,498.58 um (1.60:1) | `scripts/check_top.tcl` on the routed top |
 | Channels between partitions | at most 40 um | 38.4 um | same |
-| Scan chains | at most 500 flip-flops | 420 to 421 (partition), 437 to 438 (top core), 194 (clk_tx), 87 (clk_reg) | `scripts/check_floorplan.tcl`, `scripts/check_top.tcl` |
-| Layers | partition Metal1 to Metal5, grid Metal5 and TopMetal1; top to TopMetal1; TopMetal2 power only | partition signals Metal2 to Metal5 (routing check passed) | partition sign-off |
+| Scan chains | at most 500 flip-flops | 420 to 421 (partition), 437 to 438 (top core), 194 (clk_tx), 87 (clk_reg); shift simulation passes | `scripts/check_floorplan.tcl`, `scripts/check_top.tcl`, `scripts/scan_flush.sh` |
+| Layers | partition Metal1 to Metal5, grid Metal5 and TopMetal1; top to TopMetal1; TopMetal2 power only | as specified (routing checks passed) | sign-off routing |
 | Static IR drop | 1.5% partition plus 1.5% top | 0.125% on VSS and 0.119% on VDD (das_group); 0.198% on VSS and 0.140% on VDD (das_top) | sign-off ir check |
-| DRC and LVS | clean | das_group clean (main and extra rules, 862 rules), das_top clean (590 rules), LVS clean at both levels | sign-off drc and lvs |
+| DRC and LVS | clean | clean at every build (862 rules at the partition, 590 at the top) | sign-off drc and lvs |
 | Coverage | 90% of lines and branches | 100% of lines and branches (das_group); 100% of lines, 99.3% of branches (das_top) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (das_group); 30 of 30, 17 of 20 (das_top) | sign-off mutants |
+| Kit update | no banned cell; every target at the raised capacitance; outline, pins and macros unchanged | no banned cell at either level (3,482 and 5,523 swapped, equivalence proven); partition every target met, outline, pins and macros as frozen; top every sign-off check met at the raised capacitance, outline, pins, ports and macros as frozen; flat timing and the clock report fail as at the frozen top | [record](runs/signoff_run.rst), [timing note](doc/eco_timing.rst) |
 
 ## Status
 
-Both levels are routed at full size at 115 MHz with GDS. The partition's full `signoff run` passed
-29 checks, DRC with the extra rules, LVS, slack, electrical and clocks among them, and failed
-only `record`: the endpoint count of `runs/signoff.csv` was still the previous design's. The
-figure has since been renewed, so the partition is not yet signed off and needs one more full
-run. The top's timing checks on its new layout pass setup at every corner and miss hold by
-0.029 ns on three endpoints and the fanout limit on four clock buffers; its full run on the new
-layout passed DRC and LVS and failed slack, electrical, levels and record. The misses are listed in `signoff/pending` and in the records in
-[runs](runs/README.rst). No level is signed off.
+Release 1.0 is the kit-update ECO build of both levels from commit af47011. The sign-off run of
+record gave the verdicts below. `signoff run signoff/NAME.toml -D variant=eco --release` on the
+same ECO builds then gave SIGNOFF PASS at das_group-eco (31 checks) and at das_top-eco (32 checks,
+`record` included, once its figures were recorded at commit 8d1dcee).
+
+| Build | `signoff run` | Own checks |
+|---|---|---|
+| das_group (frozen) | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
+| das_top (frozen) | SIGNOFF PASS, 31 checks, levels included | scan flush, reset X check, floorplan: pass; flat timing and clock report: FAIL |
+| das_group-eco | SIGNOFF PASS, 31 checks, frozen outline, pins and ports included | clock report, floorplan with frozen macros: pass |
+| das_top-eco | SIGNOFF OPEN, 31 checks passed, `record` open (no row before this first build; recorded after the run) | floorplan with frozen macros: pass; flat timing and clock report: FAIL |
+
+The statement of work counts the design as signed off when one such run gives SIGNOFF PASS at every
+level and the project's own scripts pass. By that rule the design is **not signed off**: two own
+checks fail at the top, both from one cause. The partitions' registers receive `clk_core` 0.42 to
+0.54 ns (slow corner) before the top's registers, against a budget of 0.05 ns, so flat timing,
+which counts the port budgets from the mean of all registers, misses hold by 0.078 ns (slow) and
+0.091 ns (fast) at four left-FIFO input registers fed from `exch_in_data`, the two queues'
+`out_valid` registers and one scan input, where the view-based sign-off passes them. The misses are listed in `signoff/pending`.
 
 RTL freeze is declared at commit 84a8e34. Two changes were made after it, each for a reason
 that a report or a test gave:
@@ -70,30 +83,20 @@ that a report or a test gave:
 | f631a13 | The echo port (`echo_valid & echo_ready` and the word) is registered at the pins and counted a cycle later; ready falls by look-ahead at word 1,023 | sign-off setup miss of -0.362 ns (partition) and -0.587 ns (top) from `echo_valid` through the 11-bit count |
 | c676a87, 0253a3a | The left FIFO is emptied, and its arrival credit dropped, in every cycle without a window | bench `test=windowend`: a left word taken in a window's last cycle shifted every column of the next window (second-review case 2) |
 
-Known open points:
+Open points:
 
-- The top misses hold at the fast corner by 0.029 ns on three scan inputs between left-FIFO head
-  registers, which sit on different gated clocks. The ECO round's hold repair leaves them; a
-  delay cell at each pin by a scripted ECO step is the next fix.
-- Four `clk_core` buffers of the delay generator's gated clocks drive 16 pins (limit 8). Over a
-  small group of sinks the tree builder's H-tree put no buffer below its root. The flow now
-  splits such nets after the tree is built (`flow/das_top/clock.tcl`, tested on the routed
-  run's tree database); the top has not been rerun with it.
-- The partitions' registers arrive 0.43 to 0.54 ns before the top's mean at the slow corner (0.17
-  to 0.23 ns at the fast corner), against a budget of 0.05 ns: the spine holds the four partition
-  pins within 0.063 ns (0.492 ns before), but the tree builder balanced its root early. Flat
-  timing, whose port budgets count from the mean of all registers, therefore misses hold by
-  0.052 ns (slow) and 0.069 ns (fast) inside the top, where the view-based run passes; every path
-  across a partition boundary passes (setup +0.162 ns, hold +0.179 ns at least). A delay on the
-  spine's root from the partition's measured insertion delay is the next fix
-  ([record](runs/top_closure.rst)).
-- The top's full `signoff run` on the new layout passed 27 checks, DRC and LVS among them, and
-  failed slack and electrical (the two points above), `levels` (the partition's run failed
-  `record`) and `record` (the top's figures in `runs/signoff.csv` are still the previous
-  layout's and were not renewed) ([record](runs/top_closure.rst)).
-- `make signoff` has not run end to end as one command from a clean checkout.
-- The kit-update ECO (banned cells, raised capacitance) has its variant platform, swap with an
-  equivalence proof and sign-off variants; its build has not landed.
+- Clock offset between the levels (above): the cause is known (the tree builder takes a
+  partition's insertion delay from its view's latest register, and estimates the spine's wires
+  slower than they route). Commit 3763c35, after the run of record, corrects both in the top's
+  clock flow; on run 3's placement, routed without the ECO round, it brought the offset to +0.05
+  to +0.07 ns and the pin spread to 0.032 ns, with a routed setup of -0.486 ns before the ECO round
+  on register-file read paths that is not explained. It has not been through a sign-off run, so
+  the run of record does not include it.
+- The clock report's flat session puts u_group3's registers 0.085 ns earlier than the flat timing
+  session does; the cause was not found.
+- The record figures of das_top-eco were written by a separate `signoff run --only ...,levels
+  --record` on the build of the run of record, after that run, since its first sign-off had no
+  record to compare with.
 - Seven mutants survive the bench, each with no effect that the ports can show under legal
   traffic: the partition's first flags of S2 and S4 without reset (cleared by the flush after
   every reset), its broadcast read enable stuck at 1 (idle phases read with zero weight), its
@@ -101,11 +104,9 @@ Known open points:
   the delay generator's prepared flag stuck at 1 (ready about 5 cycles after go, against a
   capture of at least 1,024), the left FIFO's window gate on `exch_in_ready` (the FIFO is never
   near full outside a window) and the left FIFO's pointer clear stuck at 0 (the stale words drain
-  one a cycle, at most 1,024, before the next window opens). The exact FLUSH length is now
-  specified and tested, which catches `word_seen` without reset.
+  one a cycle, at most 1,024, before the next window opens).
 - The kit's Liberty for the SRAM macro gives the read-data output limit as 6.4e-14 in pF units.
-  The flow uses a copy with 0.064 pF (`build/platform/lib`, made by the Makefile). Sign-off's
-  electrical check has not flagged those pins.
+  The flow uses a copy with 0.064 pF (`build/platform/lib`, made by the Makefile).
 
 ## Tools
 
@@ -131,7 +132,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition flow
 through global placement with the floorplan and scan check, and `signoff run --early` on both
 levels (the top's on its synthesized netlist, with the partition's views from its placed
-database). It took 9.5 minutes from a clean checkout at commit 043afc7.
+database). It took 9.1 minutes from a clean checkout at commit 5a73c30, with an empty HOME.
 
 Other targets:
 
@@ -156,11 +157,9 @@ by `scripts/frozen_macros.tcl`). Flat timing and the clock reports run on the EC
 scan and reset simulations read the frozen netlists only. Every step runs when one before it
 fails, and the target fails at the end if any did; each sign-off log is in `build/checks/`.
 With `-j3` the partition's sign-off and ECO build run beside the top's layout, and the top's
-sign-off beside its ECO build. From the stage times of the runs of 2026-12-21 (eight threads, on
-a machine shared with other runs): about 90 minutes for the partition's layout, 80 for the
-top's, 75 for the partition's sign-off run (most of it DRC with the extra rules), about 50 for
-the top's, about 60 for the partition's ECO build and 15 for the own checks. Detailed routing
-and the ECO round, which routes again after its repair and after each antenna round, take most
-of each layout.
+sign-off beside its ECO build. The run of record took 4 h 36 min at eight threads a flow
+([record](runs/signoff_run.rst)): about 55 minutes for the partition's layout, 95 for the top's,
+70 for the top's ECO build and 45 to 80 for each sign-off run (most of it DRC with the extra
+rules and LVS). Detailed routing and the swap's reroute take most of each build.
 
 `build/` is where every run writes. It may be a link to a folder outside the checkout.
