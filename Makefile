@@ -240,6 +240,21 @@ $(GROUP_VIEW): | $(GROUP_VIEW_SOURCE)
 	  echo "abstract $(corner) $$SECONDS s" >> $(GROUP_TIMES);)
 	@$(stamp)
 
+# Clock report of the database that the views come from, with the views'
+# parasitics at the slow and fast corners (estimated wires when the views come
+# from placement or the clock tree). The top's clock flow 1.1 takes the
+# partition registers' mean insertion delay from it. A figure over a skew
+# budget is left to sign-off's own clock report; a report that cannot be
+# written stops the make.
+GROUP_CLOCK_REPORT := $(GROUP_VIEWS)/clock/clock_report.txt
+
+$(GROUP_CLOCK_REPORT): $(GROUP_VIEW)
+	rm -f $@
+	scripts/clock_report.sh -o $(@D) das_group $(GROUP_RESULTS)/$(GROUP_VIEW_DATABASE) \
+	  $(GROUP_VIEW_SPEF_slow) $(GROUP_VIEW_SPEF_fast) > $(@D)/clock_report.log 2>&1 \
+	  || test -s $@ || { tail -20 $(@D)/clock_report.log; exit 1; }
+	@grep -E '^(slow|fast) +clk_core +registers' $@
+
 # Clock tree, then repair against the tree at both corners, with insertion
 # delay and skew of each corner in its own session
 $(GROUP_CLOCK): | $(GROUP_DETAIL)

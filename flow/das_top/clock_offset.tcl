@@ -2,45 +2,51 @@
 # clock_offset.tcl  Delay at the spine's root (trial flow 1.1 only)
 # ============================================================================
 # Sourced by clock.tcl when TOP_FLOW is 1.1. Release 1.0 (commit af47011)
-# was built without it. Tried through detailed routing on closure run 3's
-# placement; not yet covered by a sign-off run.
+# was built without it.
 
 # ----------------------------------------------------------------------------
 # Spine root delay
 # ----------------------------------------------------------------------------
 # The tree builder balances the top's registers against each partition pin
 # plus the insertion delay of the view, which it takes as the mean of the rise
-# and fall delay to the partition's latest register (2.465 ns at the slow
-# corner of closure run 3, where the registers' mean was 2.24 ns). The
-# partitions' registers would arrive early, so buffers are added in front of
-# the spine's root until their mean arrival meets the top's registers' at both
+# and fall delay to the partition's latest register. The partitions' registers
+# arrive earlier on average, so buffers are added in front of the spine's root
+# until the partition registers' mean arrival meets the top registers' at both
 # corners.
+#
+# The partition registers' mean insertion delay at each corner comes from the
+# partition's clock report (scripts/clock_report.sh on its final database with
+# the ECO round's extraction, written by the partition's build beside its
+# views; GROUP_CLOCK_REPORT names it). The mean of the registers is the
+# reference of the port budgets (doc/spec.rst, section Clock trees).
 
-proc view_latency {library} {
-  set file [open $library]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {pin\("clk_core"\).*?timing_type\s*:\s*%s;\s*cell_rise\(scalar\)[^"]*"([^"]+)"} $type]
-    if {![regexp $pattern $text -> value]} {
-      error "clock: no $type rise of clk_core in $library"
-    }
-    lappend values $value
-  }
-  return $values
-}
-
-# The view gives only the partition's earliest and latest register. Their
-# mean lay 0.66 of the way from the one to the other at the slow corner and
-# 0.65 at the fast corner in the routed partition of closure run 3, timed flat.
 global inside top_pins group_pins
-set fraction 0.65
-foreach corner {slow fast} variable {SLOW_LIB_FILES FAST_LIB_FILES} {
-  set view [lsearch -inline -glob $::env($variable) *das_group_*]
-  lassign [view_latency $view] earliest latest
-  set inside($corner) [expr {$earliest + $fraction * ($latest - $earliest)}]
+proc partition_means {report} {
+  if {![file readable $report]} {
+    error "clock: no partition clock report '$report'"
+  }
+  set file [open $report]
+  set means {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(slow|fast)\s+clk_core\s+registers\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
+           -> corner pins low mean high]} {
+      dict set means $corner $mean
+    }
+  }
+  close $file
+  foreach corner {slow fast} {
+    if {![dict exists $means $corner] || ![string is double -strict [dict get $means $corner]]} {
+      error "clock: no $corner register row in $report"
+    }
+  }
+  return $means
 }
+set means [partition_means $::env(GROUP_CLOCK_REPORT)]
+foreach corner {slow fast} {
+  set inside($corner) [dict get $means $corner]
+}
+puts [format "clock: partition registers' mean insertion %.3f ns slow, %.3f ns fast (%s)" \
+  $inside(slow) $inside(fast) $::env(GROUP_CLOCK_REPORT)]
 
 # Rising arrival midway between early and late at the slow and the fast
 # corner, in ns. The iterator gives one path per corner, and the slow

@@ -39,14 +39,32 @@ TOP_FLOORPLAN_INPUTS := flow/lib/floorplan.tcl flow/lib/tracks.tcl flow/lib/fast
                         flow/lib/rows.tcl flow/das_top/floorplan.tcl flow/das_top/pdn.tcl \
                         flow/das_top/scan_replace.tcl scripts/scan_stitch.tcl
 TOP_GLOBAL_INPUTS    := flow/das_top/place.tcl flow/das_top/scan_chains.tcl
+# Flow 1.1 places the side strips' repeaters before global placement
+# (strips.tcl) and the band loads of advance after it (broadcast.tcl, which
+# runs place.tcl first). The hooks are given on the flow's command line, so
+# that config.mk, and with it every stage of flow 1.0, stays as it was.
+ifeq ($(TOP_FLOW),1.1)
+TOP_GLOBAL_INPUTS    += flow/das_top/strips.tcl flow/das_top/broadcast.tcl
+TOP_PLACE_HOOKS      := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/das_top/strips.tcl \
+                        POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/das_top/broadcast.tcl
+endif
+
+# Flow 1.1 takes the partition registers' mean insertion delay from the
+# partition's clock report, which the partition's views and the report's
+# scripts determine.
+ifeq ($(TOP_FLOW),1.1)
+TOP_CLOCK_REPORT_INPUTS := scripts/clock_report.sh scripts/clock_report.tcl
+TOP_CLOCK_REPORT        := $(GROUP_CLOCK_REPORT)
+endif
 
 # The top starts again whenever the partition's views change.
 TOP_SYNTH_KEY     := $(call key,$(GROUP_VIEW_KEY),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY),$(TOP_FLOORPLAN_INPUTS))
-TOP_GLOBAL_KEY    := $(call key,$(TOP_FLOORPLAN_KEY),$(TOP_GLOBAL_INPUTS))
+TOP_GLOBAL_KEY    := $(call key,$(TOP_FLOORPLAN_KEY)$(if $(TOP_PLACE_HOOKS), flow $(TOP_FLOW)),$(TOP_GLOBAL_INPUTS))
 TOP_DETAIL_KEY    := $(call key,$(TOP_GLOBAL_KEY),)
 TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY) flow $(TOP_FLOW),$(TOP_LAYOUT) \
-                       flow/das_top/clock_taps.tcl flow/das_top/clock.tcl flow/das_top/clock_offset.tcl)
+                       flow/das_top/clock_taps.tcl flow/das_top/clock.tcl flow/das_top/clock_offset.tcl \
+                       $(TOP_CLOCK_REPORT_INPUTS))
 TOP_ROUTE_KEY     := $(call key,$(TOP_CLOCK_KEY),flow/das_top/antenna.tcl)
 TOP_DRT_KEY       := $(call key,$(TOP_ROUTE_KEY),)
 TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY),flow/lib/eco.tcl flow/lib/layer_rc.tcl)
@@ -103,7 +121,7 @@ $(TOP_FLOORPLAN): | $(TOP_SYNTH)
 
 # Global placement and scan chains
 $(TOP_GLOBAL): | $(TOP_FLOORPLAN)
-	SECONDS=0; $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	SECONDS=0; $(TOP_ORFS) $(TOP_PLACE_HOOKS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  > $(TOP)/global.log 2>&1 || { tail -30 $(TOP)/global.log; exit 1; }; echo "global placement $$SECONDS s" >> $(TOP_TIMES)
 	@$(stamp)
 
@@ -127,9 +145,9 @@ $(TOP_DETAIL): | $(TOP_GLOBAL)
 
 # Clock tree, then repair against the tree at both corners. The tree starts
 # from the database that placement's timing repair wrote.
-$(TOP_CLOCK): | $(TOP_DETAIL)
+$(TOP_CLOCK): | $(TOP_DETAIL) $(TOP_CLOCK_REPORT)
 	cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb
-	SECONDS=0; $(TOP_ORFS_LAYOUT) do-4_1_cts do-4_cts \
+	SECONDS=0; GROUP_CLOCK_REPORT=$(TOP_CLOCK_REPORT) $(TOP_ORFS_LAYOUT) do-4_1_cts do-4_cts \
 	  > $(TOP)/clock.log 2>&1 || { tail -30 $(TOP)/clock.log; exit 1; }; echo "clock tree $$SECONDS s" >> $(TOP_TIMES)
 	$(call top_report,4_cts.odb,placement,clock_timing.txt)
 	@$(stamp)
