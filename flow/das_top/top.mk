@@ -47,6 +47,9 @@ ifeq ($(TOP_FLOW),1.1)
 TOP_GLOBAL_INPUTS    += flow/das_top/strips.tcl flow/das_top/broadcast.tcl
 TOP_PLACE_HOOKS      := PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/das_top/strips.tcl \
                         POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/das_top/broadcast.tcl
+# Placement's timing repair leaves hold to the tree (placed_repair.tcl).
+TOP_DETAIL_INPUTS    := flow/das_top/placed_repair.tcl
+TOP_DETAIL_HOOKS     := PRE_REPAIR_TIMING_POST_PLACE_TCL=$(CURDIR)/flow/das_top/placed_repair.tcl
 endif
 
 # Flow 1.1 takes the partition registers' mean insertion delay from the
@@ -61,7 +64,7 @@ endif
 TOP_SYNTH_KEY     := $(call key,$(GROUP_VIEW_KEY),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY),$(TOP_FLOORPLAN_INPUTS))
 TOP_GLOBAL_KEY    := $(call key,$(TOP_FLOORPLAN_KEY)$(if $(TOP_PLACE_HOOKS), flow $(TOP_FLOW)),$(TOP_GLOBAL_INPUTS))
-TOP_DETAIL_KEY    := $(call key,$(TOP_GLOBAL_KEY),)
+TOP_DETAIL_KEY    := $(call key,$(TOP_GLOBAL_KEY),$(TOP_DETAIL_INPUTS))
 TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY) flow $(TOP_FLOW),$(TOP_LAYOUT) \
                        flow/das_top/clock_taps.tcl flow/das_top/clock.tcl flow/das_top/clock_offset.tcl \
                        $(TOP_CLOCK_REPORT_INPUTS))
@@ -91,6 +94,15 @@ top_report = REPORT_DATABASE=$(TOP_RESULTS)/$(1) REPORT_PARASITICS="$(2)" PLATFO
                REPORT_SDC="constraints/das_top_func.sdc constraints/das_top_scan.sdc" \
                $(TOP_OPENROAD) flow/lib/report.tcl > $(TOP_REPORTS)/$(3) 2>&1 \
                || { tail -20 $(TOP_REPORTS)/$(3); exit 1; }; head -8 $(TOP_REPORTS)/$(3)
+
+# Flow 1.1: slew and slack of each side-strip net, bit by bit
+top_strips = $(if $(TOP_PLACE_HOOKS),REPORT_DATABASE=$(TOP_RESULTS)/$(1) REPORT_PARASITICS="$(2)" \
+               REPORT_TREE=$(4) PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
+               REPORT_LIBERTY_SLOW="$(TOP_LIBERTY_slow)" REPORT_LIBERTY_FAST="$(TOP_LIBERTY_fast)" \
+               REPORT_SDC="constraints/das_top_func.sdc constraints/das_top_scan.sdc" \
+               REPORT_OUTPUT=$(TOP_REPORTS)/$(3) $(TOP_OPENROAD) scripts/strip_report.tcl \
+               > $(TOP_REPORTS)/$(3:.txt=.log) 2>&1 || { tail -5 $(TOP_REPORTS)/$(3:.txt=.log); exit 1; }; \
+               tail -1 $(TOP_REPORTS)/$(3))
 
 .PHONY: das_top das_top_synth das_top_floorplan das_top_place das_top_pin_order das_top_early \
         das_top_clean das_top_clock das_top_route das_top_final
@@ -129,7 +141,7 @@ $(TOP_GLOBAL): | $(TOP_FLOORPLAN)
 # clock. Setup is repaired here already, because the broadcast and delay
 # paths cross the band and are judged against the placed target.
 $(TOP_DETAIL): | $(TOP_GLOBAL)
-	SECONDS=0; $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
+	SECONDS=0; $(TOP_ORFS) $(TOP_DETAIL_HOOKS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	  do-3_6_place_repair_timing \
 	  > $(TOP)/detail.log 2>&1 || { tail -30 $(TOP)/detail.log; exit 1; }; echo "detailed placement $$SECONDS s" >> $(TOP_TIMES)
 	TIMING_DATABASE=$(TOP_PLACED) PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
@@ -141,6 +153,7 @@ $(TOP_DETAIL): | $(TOP_GLOBAL)
 	  TIMING_SDC="constraints/das_top_func.sdc constraints/das_top_scan.sdc" \
 	  $(TOP_OPENROAD) flow/das_top/clock_slack.tcl > $(TOP_REPORTS)/placed_clock_slack.txt
 	@grep -A12 '^group' $(TOP_REPORTS)/placed_clock_slack.txt
+	$(call top_strips,3_6_place_repair_timing.odb,placement,strips_placed.txt,0)
 	@$(stamp)
 
 # Clock tree, then repair against the tree at both corners. The tree starts
@@ -150,6 +163,7 @@ $(TOP_CLOCK): | $(TOP_DETAIL) $(TOP_CLOCK_REPORT)
 	SECONDS=0; GROUP_CLOCK_REPORT=$(TOP_CLOCK_REPORT) $(TOP_ORFS_LAYOUT) do-4_1_cts do-4_cts \
 	  > $(TOP)/clock.log 2>&1 || { tail -30 $(TOP)/clock.log; exit 1; }; echo "clock tree $$SECONDS s" >> $(TOP_TIMES)
 	$(call top_report,4_cts.odb,placement,clock_timing.txt)
+	$(call top_strips,4_cts.odb,placement,strips_clock.txt,1)
 	@$(stamp)
 
 # Antenna diodes at the partitions, global route with repair. Overflow stops
@@ -159,6 +173,7 @@ $(TOP_ROUTE): | $(TOP_CLOCK)
 	  > $(TOP)/route.log 2>&1 || { grep -E 'GRT-|overflow' $(TOP)/route.log | tail -30; exit 1; }; \
 	  echo "global route $$SECONDS s" >> $(TOP_TIMES)
 	$(call top_report,5_1_grt.odb,global_routing,route_timing.txt)
+	$(call top_strips,5_1_grt.odb,global_routing,strips_route.txt,1)
 	@$(stamp)
 
 # Detailed route with antenna repair, then fill cells
@@ -191,6 +206,7 @@ $(TOP_FINAL): | $(TOP_ECO) $(GROUP_FINAL)
 	SECONDS=0; $(TOP_ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }; echo "final and GDS $$SECONDS s" >> $(TOP_TIMES)
 	$(call top_report,6_final.odb,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef,final_timing.txt)
+	$(call top_strips,6_final.odb,$(TOP_REPORTS)/eco/after_slow.spef $(TOP_REPORTS)/eco/after_fast.spef,strips_final.txt,1)
 	@$(stamp)
 
 # Hand-off views: GDS, LEF, netlist, SPEF and SDC of the top. The slow and fast
