@@ -249,7 +249,7 @@ $(GROUP_VIEW): | $(GROUP_VIEW_SOURCE)
 GROUP_CLOCK_REPORT := $(GROUP_VIEWS)/clock/clock_report.txt
 
 $(GROUP_CLOCK_REPORT): $(GROUP_VIEW)
-	rm -f $@
+	@mkdir -p $(@D); rm -f $@
 	scripts/clock_report.sh -o $(@D) das_group $(GROUP_RESULTS)/$(GROUP_VIEW_DATABASE) \
 	  $(GROUP_VIEW_SPEF_slow) $(GROUP_VIEW_SPEF_fast) > $(@D)/clock_report.log 2>&1 \
 	  || test -s $@ || { tail -20 $(@D)/clock_report.log; exit 1; }
