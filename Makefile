@@ -242,15 +242,16 @@ $(GROUP_VIEW): | $(GROUP_VIEW_SOURCE)
 
 # Clock report of the database that the views come from, with the views'
 # parasitics at the slow and fast corners (estimated wires when the views come
-# from placement or the clock tree). The top's clock flow 1.1 takes the
-# partition registers' mean insertion delay from it. A figure over a skew
+# from placement or the clock tree), with the clock port undriven as in the
+# views. The top's clock flow 1.1 takes the partition registers' mean
+# insertion delay from it. A figure over a skew
 # budget is left to sign-off's own clock report; a report that cannot be
 # written stops the make.
 GROUP_CLOCK_REPORT := $(GROUP_VIEWS)/clock/clock_report.txt
 
-$(GROUP_CLOCK_REPORT): $(GROUP_VIEW)
+$(GROUP_CLOCK_REPORT): $(GROUP_VIEW) scripts/clock_report.sh scripts/clock_report.tcl
 	@mkdir -p $(@D); rm -f $@
-	scripts/clock_report.sh -o $(@D) das_group $(GROUP_RESULTS)/$(GROUP_VIEW_DATABASE) \
+	scripts/clock_report.sh -o $(@D) --ideal-port das_group $(GROUP_RESULTS)/$(GROUP_VIEW_DATABASE) \
 	  $(GROUP_VIEW_SPEF_slow) $(GROUP_VIEW_SPEF_fast) > $(@D)/clock_report.log 2>&1 \
 	  || test -s $@ || { tail -20 $(@D)/clock_report.log; exit 1; }
 	@grep -E '^(slow|fast) +clk_core +registers' $@

@@ -8,6 +8,8 @@ set -uo pipefail
 usage() {
   echo "usage: clock_report.sh [-o FOLDER] das_group DATABASE [SPEF_SLOW SPEF_FAST]" >&2
   echo "       clock_report.sh [-o FOLDER] das_top DATABASE PARTITION_REPORT [SPEF_SLOW SPEF_FAST]" >&2
+  echo "--ideal-port (before the level) reads the constraints without their driving" >&2
+  echo "cells, as the timing views do; the top's clock flow reads such a partition report." >&2
   echo "DATABASE is an .odb after clock tree synthesis, PARTITION_REPORT the" >&2
   echo "partition's clock_report.txt. Without SPEF the wires are estimated. At the" >&2
   echo "top, the partitions' registers are timed flat from the netlists beside both" >&2
@@ -18,10 +20,16 @@ usage() {
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 output=""
-if [[ ${1:-} == -o ]]; then
-  output=$2
-  shift 2
-fi
+ideal_port=0
+while [[ ${1:-} == -o || ${1:-} == --ideal-port ]]; do
+  if [[ $1 == -o ]]; then
+    output=$2
+    shift 2
+  else
+    ideal_port=1
+    shift
+  fi
+done
 level=${1:-}
 database=${2:-}
 partition=""
@@ -134,7 +142,7 @@ for corner in slow fast; do
 
   rm -f "$output/clock_$corner.txt" "$output/clock_report.txt"
   CLOCK_DATABASE=$(realpath "$database") CLOCK_CORNER=$corner CLOCK_LIBERTY="$liberty" \
-  CLOCK_SDC="$root/constraints/${level}_func.sdc" CLOCK_SPEF=$spef CLOCK_LEVEL=$level \
+  CLOCK_SDC="$root/constraints/${level}_func.sdc" CLOCK_SPEF=$spef CLOCK_LEVEL=$level CLOCK_IDEAL_PORT=$ideal_port \
   CLOCK_FLAT=$output/flat_$corner.txt CLOCK_SPEC=$spec CLOCK_OUTPUT=$output/clock_$corner.txt \
   PLATFORM_DIR=$kit \
     openroad -no_init -no_splash -threads 2 -exit "$root/scripts/clock_report.tcl" \

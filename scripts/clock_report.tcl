@@ -17,6 +17,15 @@ foreach library $::env(CLOCK_LIBERTY) {
 }
 
 set ::clock_tree_built 1
+# CLOCK_IDEAL_PORT=1 reads the constraints as the partition's timing views do
+# (::writing_views): without the SDC's driving cells, so that the clock
+# enters the clock port with no driver delay and a sharp edge. The top's
+# clock flow takes a partition's insertion delay from such a report, since at
+# the top the spine's buffer beside the pin drives it.
+set ideal_port [expr {[info exists ::env(CLOCK_IDEAL_PORT)] && $::env(CLOCK_IDEAL_PORT)}]
+if {$ideal_port} {
+  set ::writing_views 1
+}
 foreach sdc $::env(CLOCK_SDC) {
   read_sdc $sdc
 }
@@ -257,6 +266,9 @@ set file [open $::env(CLOCK_OUTPUT) w]
 puts $file "database    $database"
 puts $file "corner      $corner, parasitics $parasitics"
 puts $file "tree        $tree_cells clock buffers and inverters"
+if {$ideal_port} {
+  puts $file "ports       no driving cells (as the timing views)"
+}
 if {$missing} {
   puts $file "unmeasured  $missing clock pins without one clock or an arrival"
 }

@@ -17,7 +17,10 @@
 # The partition registers' mean insertion delay at each corner comes from the
 # partition's clock report (scripts/clock_report.sh on its final database with
 # the ECO round's extraction, written by the partition's build beside its
-# views; GROUP_CLOCK_REPORT names it). The mean of the registers is the
+# views; GROUP_CLOCK_REPORT names it). That report leaves out the partition
+# SDC's driving cell at the clock port, as the views do, since here the
+# spine's buffer beside the pin drives it: with the SDC's sg13g2_buf_2 the
+# mean lay 0.38 ns later at the slow corner (2.618 ns against 2.245 ns). The mean of the registers is the
 # reference of the port budgets (doc/spec.rst, section Clock trees).
 
 global inside top_pins group_pins
