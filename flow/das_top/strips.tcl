@@ -49,8 +49,12 @@ lassign [die_box] die_left - die_right -
 # Legal slots in a strip
 # ----------------------------------------------------------------------------
 # Rows that lie wholly inside the strip between x_lo and x_hi; a slot is a
-# site-aligned place for one repeater, one site apart from the next, taken
-# row by row from the row nearest the target height.
+# site-aligned place for one repeater, taken row by row from the row nearest
+# the target height. Slots leave one repeater's width free after each: packed
+# one site apart, the 96 east repeaters beside the pins filled eight rows
+# solid, and the first trial's global route overflowed there (42 gcell
+# overflows, all but two in the east strip at y 1,550 to 1,650 um, with the
+# chain nets pushed over the partition's edge).
 
 proc strip_rows {x_lo x_hi} {
   set rows {}
@@ -77,7 +81,7 @@ proc take_slots {rows target_y y_lo y_hi count master} {
     set row [lindex $candidate 2]
     set box [$row getBBox]
     set site [$row getSpacing]
-    set step [expr {$width + $site}]
+    set step [expr {2 * $width + $site}]
     for {set x [expr {[$box xMin] + $site}]} {$x + $width <= [$box xMax] - $site} {incr x $step} {
       lappend slots [list $x [$box yMin] [$row getOrient]]
       if {[llength $slots] == $count} {
