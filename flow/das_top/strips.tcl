@@ -23,7 +23,7 @@ source $::env(PROJECT_ROOT)/flow/lib/floorplan.tcl
 
 # The flow sources this file inside a procedure, so the variables that the
 # procedures below read are global.
-global block strip_master count
+global block strip_master count taken
 set block [ord::get_db_block]
 set strip_master [[ord::get_db] findMaster sg13g2_buf_4]
 # Largest wire run between two repeaters of a chain, um
@@ -83,13 +83,55 @@ proc take_slots {rows target_y y_lo y_hi count master} {
     set site [$row getSpacing]
     set step [expr {2 * $width + $site}]
     for {set x [expr {[$box xMin] + $site}]} {$x + $width <= [$box xMax] - $site} {incr x $step} {
+      if {[dict exists $::taken "$x,[$box yMin]"]} {
+        continue
+      }
       lappend slots [list $x [$box yMin] [$row getOrient]]
       if {[llength $slots] == $count} {
         return $slots
       }
     }
   }
+  if {$count == 0} {
+    return $slots
+  }
   error "strips: room for [llength $slots] of $count repeaters near y [microns $target_y] um"
+}
+
+# One slot per pin, each in the free row nearest the pin's own height, so
+# that the wires from the pins to the first repeaters run straight across.
+# Packed into the rows at the pins' middle instead, the 96 east wires ran up
+# and down to them and overflowed the strip's vertical tracks.
+proc aligned_slots {rows pins y_lo y_hi master} {
+  set free {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_lo && [$box yMax] <= $y_hi} {
+      dict set free $row [take_slots [list $row] [$box yMin] $y_lo $y_hi 0 $master]
+    }
+  }
+  set slots {}
+  foreach pin $pins {
+    set target [expr {[pin_middle $pin] - [[$master getSite] getHeight] / 2}]
+    set best ""
+    dict for {row list} $free {
+      if {![llength $list]} {
+        continue
+      }
+      set distance [expr {abs([[$row getBBox] yMin] - $target)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "strips: no free slot beside [[$pin getMTerm] getName]"
+    }
+    set list [dict get $free $best]
+    lappend slots [lindex $list 0]
+    dict set free $best [lrange $list 1 end]
+  }
+  return $slots
 }
 
 # Bits in pin order south to north, each slot list in the same order
@@ -98,8 +140,10 @@ proc by_height {slots} {
 }
 
 set count 0
+set taken [dict create]
 proc add_repeater {master input x y orient} {
-  global block count
+  global block count taken
+  dict set taken "$x,$y" 1
   set name "strip_rep_$count"
   incr count
   set inst [odb::dbInst_create $block $master $name]
@@ -167,7 +211,14 @@ foreach side {west east} partition [list $west_group $east_group] \
     set span [expr {($band_bottom - $pin_y) / ($levels - 1) / 2}]
     set y_lo [expr {$level == 0 ? $pin_y - [dbu 80] : $target - $span}]
     set y_hi [expr {$level == $levels - 1 ? $band_bottom : $target + $span}]
-    lappend level_slots [by_height [take_slots $rows $target $y_lo $y_hi $total $strip_master]]
+    if {$level == 0} {
+      set first [pin_middle [lindex $pins 0]]
+      set last [pin_middle [lindex $pins end]]
+      lappend level_slots [aligned_slots $rows $pins [expr {$first - [dbu 20]}] \
+        [expr {$last + [dbu 20]}] $strip_master]
+    } else {
+      lappend level_slots [by_height [take_slots $rows $target $y_lo $y_hi $total $strip_master]]
+    }
   }
 
   set bit 0
