@@ -69,6 +69,24 @@ key = $(shell { echo '$(1)'; cat /dev/null $(2); } | sha1sum | cut -c1-12)
 stamp = rm -f $(dir $@)$(firstword $(subst ., ,$(notdir $@))).* && touch $@
 
 # ----------------------------------------------------------------------------
+# Flow version
+# ----------------------------------------------------------------------------
+# 1.0 is the flow of release 1.0 (commit af47011), which the sign-off run of
+# record covers. 1.1 is a trial, off by default and not yet covered by a
+# sign-off run: at the top it adds the side-strip repeaters, the band buffers
+# of advance, setup-only repair at placement and the delay at the clock
+# spine's root sized from the partition's clock report; in both levels' ECO
+# rounds it reads the parasitics before the constraints and routes the
+# rerouted nets in a plain global route (flow/lib/eco.tcl).
+TOP_FLOW     ?= 1.0
+export TOP_FLOW
+ifeq ($(filter 1.0 1.1,$(TOP_FLOW)),)
+$(error TOP_FLOW is 1.0 or 1.1, not '$(TOP_FLOW)')
+endif
+# Stage keys of the ECO rounds name the trial flow
+ECO_FLOW_KEY := $(if $(filter 1.1,$(TOP_FLOW)), flow 1.1)
+
+# ----------------------------------------------------------------------------
 # Channel group
 # ----------------------------------------------------------------------------
 
@@ -113,7 +131,7 @@ GROUP_DETAIL_KEY    := $(call key,$(GROUP_GLOBAL_KEY),$(GROUP_DETAIL_INPUTS))
 GROUP_CLOCK_KEY     := $(call key,$(GROUP_DETAIL_KEY),$(GROUP_CLOCK_INPUTS))
 GROUP_ROUTE_KEY     := $(call key,$(GROUP_CLOCK_KEY),$(GROUP_ROUTE_INPUTS))
 GROUP_DRT_KEY       := $(call key,$(GROUP_ROUTE_KEY),$(GROUP_DRT_INPUTS))
-GROUP_ECO_KEY       := $(call key,$(GROUP_DRT_KEY),$(GROUP_ECO_INPUTS))
+GROUP_ECO_KEY       := $(call key,$(GROUP_DRT_KEY)$(ECO_FLOW_KEY),$(GROUP_ECO_INPUTS))
 GROUP_FINAL_KEY     := $(call key,$(GROUP_ECO_KEY),$(GROUP_FINAL_INPUTS))
 
 # The views come from the final database and its extracted parasitics, the

@@ -12,8 +12,9 @@ usage() {
   echo "cells, as the timing views do; the top's clock flow reads such a partition report." >&2
   echo "DATABASE is an .odb after clock tree synthesis, PARTITION_REPORT the" >&2
   echo "partition's clock_report.txt. Without SPEF the wires are estimated. At the" >&2
-  echo "top, the partitions' registers are timed flat from the netlists beside both" >&2
-  echo "databases and the SPEF that the partition's report names, so SPEF is needed." >&2
+  echo "top, the partitions' registers are timed flat from sign-off's SPEF of both" >&2
+  echo "levels (the partition's as its report names it) and the netlist that sign-off" >&2
+  echo "wrote beside each, in layout/final.v, so SPEF is needed." >&2
   echo "Figures over the skew budgets of doc/spec.rst fail the report." >&2
   exit 2
 }
@@ -66,24 +67,40 @@ spec=$root/doc/spec.rst
 # ----------------------------------------------------------------------------
 # Flat inputs of the top
 # ----------------------------------------------------------------------------
-# The partition's report names its database and, per corner, its SPEF.
+# The partition's report names its SPEF of each corner.
 
 if [[ $level == das_top ]]; then
   if [[ -z $spef_slow || -z $spef_fast ]]; then
     echo "clock_report: FAIL, das_top needs extracted parasitics for the flat arrivals"
     exit 1
   fi
-  group_database=$(awk '$1 == "database" { print $2; exit }' "$partition")
   group_spef_slow=$(sed -n 's/^corner *slow, parasitics extracted (\(.*\))$/\1/p' "$partition" | head -1)
   group_spef_fast=$(sed -n 's/^corner *fast, parasitics extracted (\(.*\))$/\1/p' "$partition" | head -1)
-  top_netlist=${database%.odb}.v
-  group_netlist=${group_database%.odb}.v
+
+  # Netlists as extracted
+  # Sign-off extracts its own export of each database, whose netlist keeps the
+  # antenna diodes that 6_final.v leaves out. Read with 6_final.v, a SPEF net
+  # through a diode pin loses its wire: u_group3's clock tap net did, and put
+  # that copy's registers 0.085 ns early at the slow corner. Each level is
+  # therefore read with the netlist that sign-off wrote beside its SPEF.
+  layout_of() {
+    echo "$(dirname "$(dirname "$(realpath "$1")")")/layout/final.v"
+  }
+  top_netlist=$(layout_of "$spef_slow")
+  group_netlist=""
+  if [[ -n $group_spef_slow ]]; then
+    group_netlist=$(layout_of "$group_spef_slow")
+  fi
   for file in "$top_netlist" "$group_netlist" "$group_spef_slow" "$group_spef_fast"; do
     if [[ -z $file || ! -s $file ]]; then
-      echo "clock_report: FAIL, no flat input '$file' (netlist beside each database, SPEF named in $partition)"
+      echo "clock_report: FAIL, no flat input '$file' (sign-off's SPEF of each level, with layout/final.v beside its parasitics folder)"
       exit 1
     fi
   done
+  if [[ $(layout_of "$spef_fast") != "$top_netlist" || $(layout_of "$group_spef_fast") != "$group_netlist" ]]; then
+    echo "clock_report: FAIL, the slow and fast SPEF of a level come from different sign-off runs"
+    exit 1
+  fi
 fi
 
 # ----------------------------------------------------------------------------

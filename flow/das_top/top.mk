@@ -9,15 +9,6 @@ TOP_PLACED   := $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_REPORTS  := $(TOP)/reports
 TOP_TIMES    := $(TOP)/stage_times.txt
 TOP_CONFIG   := flow/das_top/config.mk
-# Flow of the top. 1.0 is the flow of release 1.0 (commit af47011), which the
-# sign-off run of record covers. 1.1 is a trial, off by default and not yet
-# covered by a sign-off run: it adds the clock wire estimates of the tree
-# session and the delay at the spine's root (flow/das_top/clock_offset.tcl).
-TOP_FLOW     ?= 1.0
-export TOP_FLOW
-ifeq ($(filter 1.0 1.1,$(TOP_FLOW)),)
-$(error TOP_FLOW is 1.0 or 1.1, not '$(TOP_FLOW)')
-endif
 TOP_CORES    := 8
 # The flow's steps are separate goals of one call, which a parallel make would
 # start together, so the call runs them one at a time.
@@ -70,7 +61,7 @@ TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY) flow $(TOP_FLOW),$(TOP_LAYOUT)
                        $(TOP_CLOCK_REPORT_INPUTS))
 TOP_ROUTE_KEY     := $(call key,$(TOP_CLOCK_KEY),flow/das_top/antenna.tcl)
 TOP_DRT_KEY       := $(call key,$(TOP_ROUTE_KEY),)
-TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY),flow/lib/eco.tcl flow/lib/layer_rc.tcl)
+TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY)$(ECO_FLOW_KEY),flow/lib/eco.tcl flow/lib/layer_rc.tcl)
 TOP_FINAL_KEY     := $(call key,$(TOP_ECO_KEY),)
 
 TOP_SYNTH     := $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)

@@ -38,7 +38,7 @@ ECO_GROUP_ORFS    := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 ECO_GROUP_PROOF_KEY  := $(call key,$(GROUP_SYNTH_KEY),$(ECO_PROOF_INPUTS))
 ECO_GROUP_SWAP_KEY   := $(call key,$(GROUP_FINAL_KEY),$(ECO_SWAP_INPUTS))
-ECO_GROUP_REPAIR_KEY := $(call key,$(ECO_GROUP_SWAP_KEY),$(ECO_REPAIR_INPUTS))
+ECO_GROUP_REPAIR_KEY := $(call key,$(ECO_GROUP_SWAP_KEY)$(ECO_FLOW_KEY),$(ECO_REPAIR_INPUTS))
 ECO_GROUP_FINAL_KEY  := $(call key,$(ECO_GROUP_REPAIR_KEY),scripts/banned_cells.py)
 ECO_GROUP_VIEW_KEY   := $(call key,$(ECO_GROUP_FINAL_KEY),$(GROUP_VIEW_INPUTS))
 
@@ -169,7 +169,7 @@ ECO_TOP_LIBERTY_fast := $(KIT_UPDATE_LIBERTY_fast) $(ECO_GROUP_VIEWS)/das_group_
 
 ECO_TOP_PROOF_KEY  := $(call key,$(TOP_SYNTH_KEY) $(ECO_GROUP_VIEW_KEY),$(ECO_PROOF_INPUTS))
 ECO_TOP_SWAP_KEY   := $(call key,$(TOP_FINAL_KEY) $(ECO_GROUP_VIEW_KEY),$(ECO_SWAP_INPUTS))
-ECO_TOP_REPAIR_KEY := $(call key,$(ECO_TOP_SWAP_KEY),$(ECO_REPAIR_INPUTS))
+ECO_TOP_REPAIR_KEY := $(call key,$(ECO_TOP_SWAP_KEY)$(ECO_FLOW_KEY),$(ECO_REPAIR_INPUTS))
 ECO_TOP_FINAL_KEY  := $(call key,$(ECO_TOP_REPAIR_KEY),scripts/banned_cells.py)
 
 ECO_TOP_PROOF  := $(ECO_TOP_STAMPS)/proof.$(ECO_TOP_PROOF_KEY)

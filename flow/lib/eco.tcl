@@ -72,6 +72,17 @@ if {$::env(ECO_PHASE) eq "extract"} {
   exit
 }
 
+# Flow 1.1 (TOP_FLOW=1.1) changes two steps below; 1.0 keeps release 1.0's.
+set flow_1_1 [expr {[info exists ::env(TOP_FLOW)] && $::env(TOP_FLOW) eq "1.1"}]
+
+# Parasitics before the constraints
+# The port delays count from the register that the SDC finds nearest the mean
+# clock arrival as it is read. Read without wires, it took one that lay
+# 0.130 ns after the mean once extracted (slow corner), so every clk_core port
+# path was off by that much against sign-off, which reads its SPEF first.
+if {$flow_1_1} {
+  read_parasitics before
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -334,7 +345,21 @@ foreach net [signal_nets] {
 }
 puts "eco: cells $added added, $removed removed, $resized resized, $moved moved"
 puts "eco: nets $rerouted rerouted"
-global_route -end_incremental
+
+# Global routes of the rerouted nets
+# The incremental router can end with overflow where a plain global route of
+# the same nets on the same database has none: on the top of commit 023f034
+# it stopped the round (GRT-0116) after 247 nets, while the plain route of
+# those nets gave zero overflow. The incremental session is closed without
+# its verdict, and the nets without wires are routed again in a plain global
+# route, against the wires that stay, with the main route's layer
+# adjustments (fastroute.tcl). Overflow there still stops the round.
+if {$flow_1_1} {
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_OUTPUT_DIR)/eco_congestion.rpt
+} else {
+  global_route -end_incremental
+}
 
 # Detailed route
 # The router can stop with DRT-1231 on a pin with no access point, on a net
