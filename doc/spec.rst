@@ -370,13 +370,54 @@ instead of the mean (2.24 ns), and it estimates the long spine wires with the ki
 values, which put the partition pins 0.59 ns and the top's registers 0.33 ns later than sign-off
 extracts them.
 
-The flow after that run corrects both. The clock tree session estimates clock wires with 0.4
-ohm/um and 0.15 fF/um, which bring pins and registers within 0.02 ns of extraction on the routed
-top, and after the tree ``flow/das_top/clock.tcl`` puts buffers in front of the spine's root until
-the partitions' mean arrival, taken 0.65 of the way from the view's earliest to its latest
-register, meets the top's registers' at both corners. On the placement of closure run 3, routed
-but before the ECO round, this gave offsets of +0.05 to +0.07 ns (slow) and +0.04 to +0.05 ns
-(fast) and a pin spread of 0.032 ns. It has not yet been through a sign-off run.
+Flow 1.1 (``TOP_FLOW=1.1``, not yet signed off) corrects both. The clock tree session estimates
+clock wires with 0.4 ohm/um and 0.15 fF/um, which bring pins and registers within 0.02 ns of
+extraction on the routed top, and after the tree ``flow/das_top/clock.tcl`` puts buffers in front
+of the spine's root until the partitions' mean register arrival meets the top's registers' mean at
+both corners. The partitions' mean insertion delay is read from the clock report that the
+partition's own build writes beside its views (``scripts/clock_report.sh --ideal-port`` on the
+final database with the ECO round's extraction): 2.245 ns at the slow corner and 1.012 ns at the
+fast corner for the partition of release 1.0. That report leaves out the partition SDC's
+``sg13g2_buf_2`` at the clock port, since at the top a spine buffer drives the pin; with it the
+mean reads 0.373 ns later (slow).
+
+The offset could also be closed by lowering the top's insertion delay instead of delaying the
+spine. Both change the uncommon clock path between the levels by the same amount in opposite
+directions, and the 5% derates charge each path that crosses a boundary about 5% of that change
+on each side. In the trial of ``runs/top_flow_trial.rst`` the partitions were 0.328 ns (slow) and
+0.100 ns (fast) early before the spine root delay, and three buffers (two ``sg13g2_buf_16`` and
+one ``sg13g2_buf_8``, about 0.3 ns at the slow corner) brought the offset to -0.042 and +0.026 ns
+on estimated wires, so the delay costs about 0.015 ns on each side of a crossing path at the slow
+corner. The spine root delay is kept, because the top's register tree is built by the tree
+builder, whose own balancing delay chain would have to be cut back after the fact, while the
+spine is placed by the flow. Flow 1.1 has not yet been through a sign-off run.
+
+Timing correlation
+------------------
+
+The flow repairs against its own timing and sign-off times the final layout again. The repair
+margins of the flow cover the difference between the two:
+
+============================ ============= ====================================================
+Flow timing                  Setup margin  Difference to sign-off, measured
+============================ ============= ====================================================
+ECO round, extracted         0.1 ns        0.006 ns at slow setup and fast hold, with the
+                                           parasitics read before the constraints (flow 1.1)
+global route estimates       0.3 ns        0.29 to 1.00 ns less slow setup after detailed
+                                           routing, on long nets of one-drive gates
+============================ ============= ====================================================
+
+Both stages repair hold with a margin of 0.05 ns.
+
+The ECO round extracts with the kit's rules and scales capacitance by 1.12 (slow) and 0.88 (fast),
+as sign-off does. Read before its constraints, the extraction gives the port budgets the same
+reference register as sign-off; read after them, the reference lay 0.130 ns (slow) after the
+mean, and port paths differed from sign-off by that much. The flat checks read sign-off's own
+netlists, whose antenna diodes the flow's ``6_final.v`` leaves out; read with ``6_final.v``, a
+clock net through a diode pin lost its wire and put u_group3's registers 0.085 ns early. The
+global route estimates are the weak point: the 0.3 ns margin did not cover the 0.3 to 1.0 ns that
+long nets of one-drive gates lost once routed and extracted in the builds of
+``runs/top_flow_trial.rst``.
 
 Floorplan
 =========
@@ -391,7 +432,10 @@ upper macro pair through the two side channels, and at 900 um a trial global rou
 Metal2 and Metal4 there. The height was cut to keep 52% utilization. The strips west of group 0
 and east of group 3 were widened from 28.8 um to 57.6 um, because the 96 row and drain nets
 into group 0 and out of group 3 run up them to the band, and at 28.8 um the top's first global
-route overflowed there.
+route overflowed there. In flow 1.1 each of these 144 nets has three repeaters placed before global
+placement (``flow/das_top/strips.tcl``): one beside its pin, in the free row nearest the pin, one
+under the band and one midway, so that no wire run exceeds 200 um. They are fixed and kept from
+the resizer, and one repeater's width is left free after each.
 
 ==================================== =========================================================
 Item                                 Size

@@ -42,6 +42,10 @@ das_group     af47011  sign-off      +0.235    0.000     +0.042   0         0   
 das_top       af47011  sign-off      +0.105    0.000     +0.010   0         0     563,937       `signoff_run`_
 das_group-eco af47011  sign-off      +0.221    0.000     +0.042   0         0     358,946       `signoff_run`_
 das_top-eco   af47011  sign-off      +0.095    0.000     +0.022   0         0     576,087       `signoff_run`_
+das_top       c791a23  ECO round     +0.105    0.000     +0.048   0         0     n/a           `top_flow_trial`_
+das_top       1424b1b  ECO round     -0.486    -0.842    -0.055   0         n/a   n/a           `top_flow_trial`_
+das_top       86220b7  global route  +0.309    0.000     -0.020   0         n/a   n/a           `top_flow_trial`_
+das_top       86220b7  ECO round     -0.284    -0.858    +0.043   0         0     n/a           `top_flow_trial`_
 ============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
@@ -53,6 +57,12 @@ detailed route outside sign-off. Cell area leaves out the macros and partitions.
 commits fecfdd2 and 57452ca come from trial runs
 in folders of their own, whose partition views came from the partition's clock tree.
 
+The ECO round rows are the round's own figures on its extraction (maximum RC at the slow corner),
+after its repair, except the row of commit 1424b1b, which is before it: that round stopped in its
+global route. Commit c791a23 is the top of release 1.0's flow rebuilt, 1424b1b the clock flow of
+commit 3763c35 and 86220b7 the trial of flow 1.1 (``TOP_FLOW=1.1``), all three in folders of their
+own on the partition of release 1.0.
+
 The placement study of the top's side strips and of the ``advance`` net (commit 023f034, placed
 partition views, through the clock tree) is not a row, since its views carry no clock tree and its
 timing is not comparable: see `strip_study`_.
@@ -63,6 +73,7 @@ hold figure is before any repair.
 
 .. _signoff_run: signoff_run.rst
 .. _strip_study: top_strip_study.rst
+.. _top_flow_trial: top_flow_trial.rst
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst

@@ -86,34 +86,41 @@ that a report or a test gave:
 ### What main builds
 
 Main builds the flow of release 1.0 by default, and `make -j3 signoff` from a clean checkout of
-main rebuilds release 1.0: every stage input of both levels equals commit af47011's in the
-default path. Flow changes that no sign-off run has covered stay behind the make variable
-`TOP_FLOW`, which is 1.0 unless set:
+main rebuilds release 1.0. Flow changes that no sign-off run has covered stay behind the make
+variable `TOP_FLOW` (Makefile), which is 1.0 unless set:
 
-| `TOP_FLOW` | Flow of the top | Sign-off run |
+| `TOP_FLOW` | Flow | Sign-off run |
 |---|---|---|
 | 1.0 (default) | release 1.0, as built from commit af47011 | run of record, `runs/signoff_run.rst` |
-| 1.1 (trial) | adds clock wire estimates for the tree session (`flow/das_top/clock_taps.tcl`) and buffers at the spine's root (`flow/das_top/clock_offset.tcl`), from commit 3763c35 | none |
+| 1.1 (trial) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | none |
 
-With 3763c35 in the default path (commit 023f034), a clean-checkout `make -j3 signoff` built and
-signed off both partition builds, but the top's ECO round stopped after 60 minutes with
-`[ERROR GRT-0116] Global routing finished with congestion` in its incremental global route, after
-adding 114 cells; before that round the top had a slow setup WNS of -0.486 ns, slews up to
-2.97 ns on the drain path from group 3 into the band, and the `advance` register at fanout 12.
-That is why 3763c35 now sits behind `TOP_FLOW=1.1`. To rebuild release 1.0 exactly, check out
-af47011 or run main with the default `TOP_FLOW`.
+At 1.0 every stage runs release 1.0's steps. The stage inputs equal af47011's except
+`flow/lib/eco.tcl`, whose 1.1 steps sit behind the same variable, so the ECO rounds run again
+after a checkout. Repeated at 1.0 with the edited file, the partition's ECO round wrote a
+database byte for byte equal to the one before; the top's was not repeated. To rebuild release
+1.0 from its own files, check out af47011.
+
+With the clock flow of commit 3763c35 in the default path (commit 023f034), a clean-checkout
+`make -j3 signoff` stopped in the top's ECO round with `GRT-0116` in its incremental global route,
+after a slow setup WNS of -0.486 ns before that round. The trial builds of flow 1.1 are recorded in
+[runs/top_flow_trial.rst](runs/top_flow_trial.rst): that failure was reproduced exactly and its
+causes found, the ECO round no longer stops on it, the side strips route with designed repeaters
+(slew 0.168 ns at most, slack at every bit in
+[runs/top_flow_trial_strips.txt](runs/top_flow_trial_strips.txt)), and the partitions' clock
+offset comes to -0.042 and +0.026 ns at the tree stage. The trial's top still misses setup after
+its ECO round (-0.284 ns, delay generator), so flow 1.1 stays off by default.
 
 Open points:
 
-- Clock offset between the levels (above): the cause is known (the tree builder takes a
-  partition's insertion delay from its view's latest register, and estimates the spine's wires
-  slower than they route). The trial flow `TOP_FLOW=1.1` corrects both in the top's clock flow;
-  on run 3's placement, routed without the ECO round, it brought the offset to +0.05 to +0.07 ns
-  and the pin spread to 0.032 ns. The same flow from a clean checkout failed as described under
-  What main builds, and the causes of its setup miss, slews and congestion are not yet found
-  (a placement study is in `runs/top_strip_study.rst`).
-- The clock report's flat session puts u_group3's registers 0.085 ns earlier than the flat timing
-  session does; the cause was not found.
+- Clock offset between the levels (above): fixed in flow 1.1 at the tree stage, not yet signed
+  off. Release 1.0's clock report and flat hold stay failing.
+- Setup after detailed routing in flow 1.1: global route estimates missed 0.3 to 1.0 ns on long
+  nets of one-drive gates in the band in the trial builds, more than the 0.3 ns margin (doc/spec.rst,
+  Timing correlation).
+- The clock report's flat session read the flow's `6_final.v`, which has no antenna diodes, and
+  put u_group3's registers 0.085 ns early; it now reads sign-off's netlists. The ECO round read
+  its constraints before its parasitics, so its port paths were off by 0.130 ns against sign-off;
+  flow 1.1 reads them first. Release 1.0's figures are unaffected (sign-off's own).
 - The record figures of das_top-eco were written by a separate `signoff run --only ...,levels
   --record` on the build of the run of record, after that run, since its first sign-off had no
   record to compare with.
@@ -161,7 +168,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models in `murphi/` |
 | `make das_group` | the partition to GDS and its views, with the floorplan check |
-| `make das_top` | the top to GDS, with the partition's GDS merged in (`TOP_FLOW=1.1` for the trial flow of the top, see Status) |
+| `make das_top` | the top to GDS, with the partition's GDS merged in (`TOP_FLOW=1.1` for the trial flow, see Status) |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make das_group_eco`, `make das_top_eco` | the kit-update ECO build of each level from its frozen routed database |
 | `make -j3 signoff` | every level, frozen and ECO, from a clean checkout to GDS, then `signoff run` on each build and the own checks |
