@@ -75,9 +75,10 @@ stamp = rm -f $(dir $@)$(firstword $(subst ., ,$(notdir $@))).* && touch $@
 # record covers. 1.1 is a trial, off by default and not yet covered by a
 # sign-off run: at the top it adds the side-strip repeaters, the band buffers
 # of advance, setup-only repair at placement and the delay at the clock
-# spine's root sized from the partition's clock report; in both levels' ECO
-# rounds it reads the parasitics before the constraints and routes the
-# rerouted nets in a plain global route (flow/lib/eco.tcl).
+# spine's root sized from the partition's clock report, and it estimates
+# Metal5 with its extracted capacitance (flow/lib/layer_rc.tcl); in both
+# levels' ECO rounds it reads the parasitics before the constraints and
+# routes the rerouted nets in a plain global route (flow/lib/eco.tcl).
 TOP_FLOW     ?= 1.0
 export TOP_FLOW
 ifeq ($(filter 1.0 1.1,$(TOP_FLOW)),)

@@ -417,7 +417,11 @@ netlists, whose antenna diodes the flow's ``6_final.v`` leaves out; read with ``
 clock net through a diode pin lost its wire and put u_group3's registers 0.085 ns early. The
 global route estimates are the weak point: the 0.3 ns margin did not cover the 0.3 to 1.0 ns that
 long nets of one-drive gates lost once routed and extracted in the builds of
-``runs/top_flow_trial.rst``.
+``runs/top_flow_trial.rst``. Most of it is Metal5, the band's long horizontal layer, which the
+platform estimates at 0.0857 fF/um; fitted over the 15,005 routed nets of the trial top against
+the extraction, it carries 0.206 fF/um at the slow corner and 0.162 fF/um at the fast corner,
+while Metal2 to Metal4 and TopMetal1 extract at or below their estimates. Flow 1.1 estimates
+Metal5 with the fitted values (``flow/lib/layer_rc.tcl``).
 
 Floorplan
 =========

@@ -25,3 +25,23 @@ foreach name {TopMetal1 TopMetal2} {
   set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
   puts [format "layer_rc: %s %.4g kohm/um, %.4g pF/um" $name $resistance $capacitance]
 }
+
+# Metal5 in flow 1.1
+# The platform gives Metal5 0.0857 fF/um, half of its neighbours' values.
+# Fitted over the 15,005 routed nets of the flow 1.1 trial top
+# (runs/top_flow_trial.rst) against the ECO round's extraction, which equals
+# sign-off's, Metal5 carries 0.206 fF/um at the slow corner (maximum RC) and
+# 0.162 fF/um at the fast corner, so long nets in the band were estimated at
+# up to 2.5 times too little and lost 0.3 to 1.0 ns of setup once routed.
+# A session without the two corners takes the slow value.
+if {[info exists ::env(TOP_FLOW)] && $::env(TOP_FLOW) eq "1.1"} {
+  set metal5 {slow 2.06e-4 fast 1.62e-4}
+  if {[sta::find_scene slow] ne "NULL" && [sta::find_scene fast] ne "NULL"} {
+    dict for {corner capacitance} $metal5 {
+      set_layer_rc -layer Metal5 -capacitance $capacitance -corner $corner
+    }
+  } else {
+    set_layer_rc -layer Metal5 -capacitance [dict get $metal5 slow]
+  }
+  puts "layer_rc: Metal5 [dict get $metal5 slow] pF/um slow, [dict get $metal5 fast] pF/um fast (flow 1.1)"
+}

@@ -92,11 +92,11 @@ variable `TOP_FLOW` (Makefile), which is 1.0 unless set:
 | `TOP_FLOW` | Flow | Sign-off run |
 |---|---|---|
 | 1.0 (default) | release 1.0, as built from commit af47011 | run of record, `runs/signoff_run.rst` |
-| 1.1 (trial) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | none |
+| 1.1 (trial) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | none |
 
 At 1.0 every stage runs release 1.0's steps. The stage inputs equal af47011's except
-`flow/lib/eco.tcl`, whose 1.1 steps sit behind the same variable, so the ECO rounds run again
-after a checkout. Repeated at 1.0 with the edited file, the partition's ECO round wrote a
+`flow/lib/eco.tcl` and `flow/lib/layer_rc.tcl`, whose 1.1 steps sit behind the same variable, so
+the top and both ECO rounds run again after a checkout. Repeated at 1.0 with the edited file, the partition's ECO round wrote a
 database byte for byte equal to the one before; the top's was not repeated. To rebuild release
 1.0 from its own files, check out af47011.
 
