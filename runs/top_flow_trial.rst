@@ -61,6 +61,25 @@ one-drive gates drive long nets:
   in the 1.0 rebuild, where these gates lie between x 2,144 and 2,477 um; in the trial they span
   x 1,941 to 2,725 um.
 
+The ECO round's second repair pass raises the estimates by the largest ratio of extracted to
+estimated wire capacitance among the nets still over a limit: 2.22 (1.0 rebuild), 2.24
+(reproduction) and 2.47 (trial). ``scripts/layer_fit.py`` fitted the capacitance of each layer over
+the trial's 15,005 routed nets (DEF before the ECO round against its extraction):
+
+=========== ================ ================ ===============
+Layer       Slow, max RC     Fast, min RC     Platform
+=========== ================ ================ ===============
+Metal2      0.1485           0.1166           0.1691
+Metal3      0.1694           0.1331           0.1828
+Metal4      0.1442           0.1133           0.1665
+Metal5      0.2058           0.1617           0.0857
+TopMetal1   0.1037           0.0815           0.1108
+=========== ================ ================ ===============
+
+Values in fF/um. Metal5, the band's long horizontal layer, carries 2.4 times the platform's value
+at the slow corner, so global route estimates of long band nets came out far too low. Flow 1.1
+now estimates Metal5 with the fitted values (commit 275b83a); it has not yet been built.
+
 The rotator registers are clocked behind ``u_delay_gen.u_rotator_gate`` and receive the clock
 0.245 ns before the mean of the ungated top registers (midway arrivals, slow corner, trial), which
 the path pays in full. The spread stays inside the 0.52 ns budget. Which of the flow changes
