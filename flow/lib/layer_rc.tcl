@@ -30,8 +30,7 @@ foreach name {TopMetal1 TopMetal2} {
 # The platform gives Metal5 0.0857 fF/um, half of its neighbours' values.
 # Fitted over the 15,005 routed nets of the flow 1.1 trial top
 # (runs/top_flow_trial.rst) against the ECO round's extraction, which equals
-# sign-off's (scripts/layer_fit.py on its routed DEF and SPEF before the
-# round), Metal5 carries 0.206 fF/um at the slow corner (maximum RC) and
+# sign-off's, Metal5 carries 0.206 fF/um at the slow corner (maximum RC) and
 # 0.162 fF/um at the fast corner, so long nets in the band were estimated at
 # up to 2.5 times too little and lost 0.3 to 1.0 ns of setup once routed.
 # A session without the two corners takes the slow value.
