@@ -111,7 +111,9 @@ if {$groups} {
   }
 }
 
-# The tree and the band buffers stay as built.
+# The tree and the band buffers stay as built, with their supply pins tied
+# first, since a later global_connect leaves dont_touch cells out.
+global_connect
 set kept 0
 foreach inst [$block getInsts] {
   if {[regexp {^bc_tree_.*_advance$} [$inst getName]] || [lsearch -exact $buffers $inst] >= 0} {

@@ -153,7 +153,6 @@ proc add_repeater {master input x y orient} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
   return [list $inst $output]
 }
 
@@ -274,4 +273,11 @@ foreach entry $report {
   puts $file [join [list [lindex $entry 0] [lindex $entry 1] {*}[lindex $entry 2]] " "]
 }
 close $file
+# Supply pins first: a later global_connect leaves dont_touch cells out.
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match strip_rep_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 puts "strips: $count repeaters placed, FIRM and dont_touch"
