@@ -71,20 +71,20 @@ stamp = rm -f $(dir $@)$(firstword $(subst ., ,$(notdir $@))).* && touch $@
 # ----------------------------------------------------------------------------
 # Flow version
 # ----------------------------------------------------------------------------
-# 1.0 is the flow of release 1.0 (commit af47011), which the sign-off run of
-# record covers. 1.1 is a trial, off by default and not yet covered by a
-# sign-off run: at the top it adds the side-strip repeaters, the band buffers
-# of advance, setup-only repair at placement and the delay at the clock
-# spine's root sized from the partition's clock report, and it estimates
-# Metal5 with its extracted capacitance (flow/lib/layer_rc.tcl); in both
-# levels' ECO rounds it reads the parasitics before the constraints and
-# routes the rerouted nets in a plain global route (flow/lib/eco.tcl).
-TOP_FLOW     ?= 1.0
+# 1.1, the default, is the flow of release 1.1 (runs/signoff_run_1_1.rst): at
+# the top it adds the side-strip repeaters, the band buffers of advance,
+# setup-only repair at placement and the delay at the clock spine's root
+# sized from the partition's clock report, and it estimates Metal5 with its
+# extracted capacitance (flow/lib/layer_rc.tcl); in both levels' ECO rounds
+# it reads the parasitics before the constraints and routes the rerouted
+# nets in a plain global route (flow/lib/eco.tcl). 1.0 is the flow of
+# release 1.0 (commit af47011).
+TOP_FLOW     ?= 1.1
 export TOP_FLOW
 ifeq ($(filter 1.0 1.1,$(TOP_FLOW)),)
 $(error TOP_FLOW is 1.0 or 1.1, not '$(TOP_FLOW)')
 endif
-# Stage keys of the ECO rounds name the trial flow
+# Stage keys of the ECO rounds name flow 1.1
 ECO_FLOW_KEY := $(if $(filter 1.1,$(TOP_FLOW)), flow 1.1)
 
 # ----------------------------------------------------------------------------

@@ -370,7 +370,7 @@ instead of the mean (2.24 ns), and it estimates the long spine wires with the ki
 values, which put the partition pins 0.59 ns and the top's registers 0.33 ns later than sign-off
 extracts them.
 
-Flow 1.1 (``TOP_FLOW=1.1``, not yet signed off) corrects both. The clock tree session estimates
+Flow 1.1 (release 1.1) corrects both. The clock tree session estimates
 clock wires with 0.4 ohm/um and 0.15 fF/um, which bring pins and registers within 0.02 ns of
 extraction on the routed top, and after the tree ``flow/das_top/clock.tcl`` puts buffers in front
 of the spine's root until the partitions' mean register arrival meets the top's registers' mean at
@@ -390,7 +390,11 @@ one ``sg13g2_buf_8``, about 0.3 ns at the slow corner) brought the offset to -0.
 on estimated wires, so the delay costs about 0.015 ns on each side of a crossing path at the slow
 corner. The spine root delay is kept, because the top's register tree is built by the tree
 builder, whose own balancing delay chain would have to be cut back after the fact, while the
-spine is placed by the flow. Flow 1.1 has not yet been through a sign-off run.
+spine is placed by the flow. In the sign-off run of release 1.1 (``runs/signoff_run_1_1.rst``) the
+partitions' registers arrive -0.024 to +0.040 ns (slow) and -0.006 to +0.024 ns (fast) from the
+top's mean, within budget, but the partition pins lie 0.060 ns apart at the slow corner, over
+their 0.05 ns budget, and in the ECO build u_group2 arrives +0.055 ns after the top at the fast
+corner.
 
 Timing correlation
 ------------------
@@ -403,8 +407,9 @@ Flow timing                  Setup margin  Difference to sign-off, measured
 ============================ ============= ====================================================
 ECO round, extracted         0.1 ns        0.006 ns at slow setup and fast hold, with the
                                            parasitics read before the constraints (flow 1.1)
-global route estimates       0.3 ns        0.29 to 1.00 ns less slow setup after detailed
-                                           routing, on long nets of one-drive gates
+global route estimates       0.3 ns        0.055 ns less slow setup after detailed routing
+                                           (release 1.1); 0.29 to 1.00 ns with the platform's
+                                           Metal5 value
 ============================ ============= ====================================================
 
 Both stages repair hold with a margin of 0.05 ns.

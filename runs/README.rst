@@ -46,6 +46,10 @@ das_top       c791a23  ECO round     +0.105    0.000     +0.048   0         0   
 das_top       1424b1b  ECO round     -0.486    -0.842    -0.055   0         n/a   n/a           `top_flow_trial`_
 das_top       86220b7  global route  +0.309    0.000     -0.020   0         n/a   n/a           `top_flow_trial`_
 das_top       86220b7  ECO round     -0.284    -0.858    +0.043   0         0     n/a           `top_flow_trial`_
+das_group     7d7b182  sign-off      +0.261    0.000     +0.041   0         0     351,810       `signoff_run_1_1`_
+das_top       7d7b182  sign-off      +0.239    0.000     +0.039   0         0     558,429       `signoff_run_1_1`_
+das_group-eco 7d7b182  sign-off      +0.291    0.000     +0.042   0         0     359,410       `signoff_run_1_1`_
+das_top-eco   7d7b182  sign-off      +0.504    0.000     +0.013   0         0     569,820       `signoff_run_1_1`_
 ============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
@@ -74,6 +78,7 @@ hold figure is before any repair.
 .. _signoff_run: signoff_run.rst
 .. _strip_study: top_strip_study.rst
 .. _top_flow_trial: top_flow_trial.rst
+.. _signoff_run_1_1: signoff_run_1_1.rst
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst

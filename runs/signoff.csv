@@ -38,20 +38,20 @@ das_top,bench_exchange_latency_late,45
 das_top,bench_exchange_latency_max,42
 das_top,bench_tx_latency_cycles,2
 das_top,bench_window_cycles,37142
-das_top,cell_area_um2,563264
+das_top,cell_area_um2,558429
 das_top,core_area_um2,9.97833e+06
 das_top,die_area_um2,9.97833e+06
 das_top,excepted_endpoints,4926
 das_top,exceptions,30
-das_top,hold_slack_ns,-0.028924
+das_top,hold_slack_ns,0.039144
 das_top,max_delays_ns,105.361
 das_top,period_ns,8.695
-das_top,power_mw,104.603
-das_top,setup_slack_ns,0.162029
+das_top,power_mw,104.159
+das_top,setup_slack_ns,0.238523
 das_top,synth_cells,18861
 das_top,timed_endpoints,26557
 das_top,window_cycles_at_two_depths,37142
-das_top,wire_length_um,2.44869e+06
+das_top,wire_length_um,2.37295e+06
 das_top-eco,bench_depths_per_read,2
 das_top-eco,bench_exchange_latency_late,45
 das_top-eco,bench_exchange_latency_max,42

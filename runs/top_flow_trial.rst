@@ -78,7 +78,9 @@ TopMetal1   0.1037           0.0815           0.1108
 
 Values in fF/um. Metal5, the band's long horizontal layer, carries 2.4 times the platform's value
 at the slow corner, so global route estimates of long band nets came out far too low. Flow 1.1
-now estimates Metal5 with the fitted values (commit 275b83a); it has not yet been built.
+now estimates Metal5 with the fitted values (commit 275b83a). In the sign-off run of release 1.1
+(``signoff_run_1_1.rst``) the top then lost 0.055 ns from global route to extraction (+0.289 to
++0.234 ns).
 
 The rotator registers are clocked behind ``u_delay_gen.u_rotator_gate`` and receive the clock
 0.245 ns before the mean of the ungated top registers (midway arrivals, slow corner, trial), which

@@ -22,6 +22,9 @@ protocol in [doc/model_check.rst](doc/model_check.rst).
 
 ## Targets and results
 
+The table below gives release 1.0's figures; release 1.1's verdicts and main figures are under
+Status.
+
 The targets of the statement of work are listed below against the figures of the sign-off run of
 record: `make -j3 signoff` from a clean checkout of commit af47011 on 2026-12-22
 ([record](runs/signoff_run.rst)). Sign-off figures come from `signoff run` on the final layouts
@@ -55,6 +58,36 @@ timed with the updated kit at the raised wire capacitance.
 
 ## Status
 
+### Release 1.1
+
+Release 1.1 is the flow that main builds by default (`TOP_FLOW=1.1`), built and judged by one
+`make -j3 signoff` of commit 7d7b182 with `TOP_FLOW=1.1` on the command line, whose stage keys
+equal those of the default at the commit that made 1.1 the default
+([record](runs/signoff_run_1_1.rst)). That run reused the partition builds of a first attempt in
+the same folder; a clean-checkout run of the release commit has not been made yet.
+
+| Build | `signoff run` | Own checks |
+|---|---|---|
+| das_group | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
+| das_top | SIGNOFF FAIL on `record` only (new layout), 30 passed; after `--record`, SIGNOFF PASS | flat timing, scan flush, reset X check, floorplan: pass; clock report: FAIL (partition pins 0.060 ns apart at the slow corner, budget 0.05 ns) |
+| das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
+| das_top-eco | SIGNOFF FAIL on `record` only (new layout), 31 passed; figures recorded after the run with `--record` | flat timing, floorplan with frozen macros: pass; clock report: FAIL (u_group2 +0.055 ns after the top's registers at the fast corner, budget 0.05 ns) |
+
+| Figure (sign-off) | das_group | das_top | das_group-eco | das_top-eco |
+|---|---|---|---|---|
+| setup slack, slow corner | +0.261 ns | +0.239 ns | +0.291 ns | +0.504 ns |
+| hold slack | +0.041 ns | +0.039 ns | +0.042 ns | +0.013 ns |
+| cell area | 351,810 um2 | 558,429 um2 | 359,410 um2 | 569,820 um2 |
+
+Against release 1.0 the partitions' registers now meet the top's within the 0.05 ns offset budget
+at both corners (-0.024 to +0.040 ns slow, -0.006 to +0.024 ns fast), and flat timing passes
+(setup +0.239 ns, hold +0.039 ns fast). By the statement of work release 1.1 is still **not
+signed off**: the top's clock report fails on the spread of the four partition clock pins, 0.060
+ns at the slow corner against 0.05 ns (0.036 ns in release 1.0), and in the ECO build on u_group2's
+offset, +0.055 ns at the fast corner against 0.05 ns; both are listed in `signoff/pending`.
+
+### Release 1.0
+
 Release 1.0 is the kit-update ECO build of both levels from commit af47011. The sign-off run of
 record gave the verdicts below. `signoff run signoff/NAME.toml -D variant=eco --release` on the
 same ECO builds then gave SIGNOFF PASS at das_group-eco (31 checks) and at das_top-eco (32 checks,
@@ -85,42 +118,37 @@ that a report or a test gave:
 
 ### What main builds
 
-Main builds the flow of release 1.0 by default, and `make -j3 signoff` from a clean checkout of
-main rebuilds release 1.0. Flow changes that no sign-off run has covered stay behind the make
-variable `TOP_FLOW` (Makefile), which is 1.0 unless set:
+Main builds flow 1.1 by default. The make variable `TOP_FLOW` (Makefile) selects the flow:
 
 | `TOP_FLOW` | Flow | Sign-off run |
 |---|---|---|
-| 1.0 (default) | release 1.0, as built from commit af47011 | run of record, `runs/signoff_run.rst` |
-| 1.1 (trial) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | none |
+| 1.1 (default) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | `runs/signoff_run_1_1.rst` |
+| 1.0 | release 1.0, as built from commit af47011 | run of record, `runs/signoff_run.rst` |
 
 At 1.0 every stage runs release 1.0's steps. The stage inputs equal af47011's except
-`flow/lib/eco.tcl` and `flow/lib/layer_rc.tcl`, whose 1.1 steps sit behind the same variable, so
-the top and both ECO rounds run again after a checkout. Repeated at 1.0 with the edited file, the partition's ECO round wrote a
-database byte for byte equal to the one before; the top's was not repeated. To rebuild release
-1.0 from its own files, check out af47011.
+`flow/lib/eco.tcl` and `flow/lib/layer_rc.tcl`, whose 1.1 steps sit behind the variable.
+Repeated at 1.0 with the edited file, the partition's ECO round wrote a database byte for byte
+equal to the one before; the top's was not repeated. To rebuild release 1.0 from its own files,
+check out af47011.
 
-With the clock flow of commit 3763c35 in the default path (commit 023f034), a clean-checkout
-`make -j3 signoff` stopped in the top's ECO round with `GRT-0116` in its incremental global route,
-after a slow setup WNS of -0.486 ns before that round. The trial builds of flow 1.1 are recorded in
-[runs/top_flow_trial.rst](runs/top_flow_trial.rst): that failure was reproduced exactly and its
-causes found, the ECO round no longer stops on it, the side strips route with designed repeaters
-(slew 0.168 ns at most, slack at every bit in
-[runs/top_flow_trial_strips.txt](runs/top_flow_trial_strips.txt)), and the partitions' clock
-offset comes to -0.042 and +0.026 ns at the tree stage. The trial's top still misses setup after
-its ECO round (-0.284 ns, delay generator), so flow 1.1 stays off by default.
+The trial builds that led to flow 1.1 are recorded in
+[runs/top_flow_trial.rst](runs/top_flow_trial.rst): the clean-checkout failure of commit 023f034
+(its top's ECO round stopped with `GRT-0116` after a slow setup WNS of -0.486 ns) was reproduced
+exactly and its causes found, the side strips route with designed repeaters (slew and slack of
+every bit in [runs/top_flow_trial_strips.txt](runs/top_flow_trial_strips.txt)), and the fitted
+Metal5 capacitance closed the setup that long band nets lost after routing.
 
 Open points:
 
-- Clock offset between the levels (above): fixed in flow 1.1 at the tree stage, not yet signed
-  off. Release 1.0's clock report and flat hold stay failing.
-- Setup after detailed routing in flow 1.1: global route estimates missed 0.3 to 1.0 ns on long
-  nets of one-drive gates in the band in the trial builds, more than the 0.3 ns margin (doc/spec.rst,
-  Timing correlation).
+- Partition clock pin spread in release 1.1: 0.060 ns at the slow corner against 0.05 ns, the two
+  west partitions earlier than the two east ones; the cause in the routed spine was not traced.
+- Release 1.1 has been judged by a make that reused the partition builds of a first attempt and
+  set `TOP_FLOW` on the command line; a clean-checkout `make -j3 signoff` of the release commit
+  is still to be made.
 - The clock report's flat session read the flow's `6_final.v`, which has no antenna diodes, and
   put u_group3's registers 0.085 ns early; it now reads sign-off's netlists. The ECO round read
   its constraints before its parasitics, so its port paths were off by 0.130 ns against sign-off;
-  flow 1.1 reads them first. Release 1.0's figures are unaffected (sign-off's own).
+  flow 1.1 reads them first (doc/spec.rst, Timing correlation).
 - The record figures of das_top-eco were written by a separate `signoff run --only ...,levels
   --record` on the build of the run of record, after that run, since its first sign-off had no
   record to compare with.
@@ -168,7 +196,7 @@ Other targets:
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs the Murphi models in `murphi/` |
 | `make das_group` | the partition to GDS and its views, with the floorplan check |
-| `make das_top` | the top to GDS, with the partition's GDS merged in (`TOP_FLOW=1.1` for the trial flow, see Status) |
+| `make das_top` | the top to GDS, with the partition's GDS merged in (`TOP_FLOW=1.0` for release 1.0's flow, see Status) |
 | `make handoff` | GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make das_group_eco`, `make das_top_eco` | the kit-update ECO build of each level from its frozen routed database |
 | `make -j3 signoff` | every level, frozen and ECO, from a clean checkout to GDS, then `signoff run` on each build and the own checks |
