@@ -85,7 +85,8 @@ nets in the plain global route, and ended at +0.238 ns and a hold of +0.051 ns (
 ns (fast). The change that moved the routed setup is Metal5's estimated capacitance: the global
 route stage now estimates +0.289 ns where the extraction then gives +0.234 ns. The 144 side-strip
 nets have slews of 0.168 ns at most and setup slack of +2.540 ns and hold slack of +0.238 ns at
-least in the final layout (``strips_final.txt`` of the build, made by ``scripts/strip_report.tcl``).
+least in the final layout (every bit in ``signoff_run_1_1_strips.txt``, made by
+``scripts/strip_report.tcl``).
 
 The tree stage measured the partitions 0.335 ns (slow) and 0.103 ns (fast) before the top's
 registers, and three buffers at the spine's root (two ``sg13g2_buf_16`` and one ``sg13g2_buf_4``)
