@@ -57,17 +57,17 @@ das_top-eco,bench_exchange_latency_late,45
 das_top-eco,bench_exchange_latency_max,42
 das_top-eco,bench_tx_latency_cycles,2
 das_top-eco,bench_window_cycles,37142
-das_top-eco,cell_area_um2,576087
+das_top-eco,cell_area_um2,569816
 das_top-eco,core_area_um2,9.97833e+06
 das_top-eco,die_area_um2,9.97833e+06
-das_top-eco,excepted_endpoints,4938
+das_top-eco,excepted_endpoints,4976
 das_top-eco,exceptions,30
-das_top-eco,hold_slack_ns,0.022234
+das_top-eco,hold_slack_ns,0.01272
 das_top-eco,max_delays_ns,105.361
 das_top-eco,period_ns,8.695
-das_top-eco,power_mw,106.869
-das_top-eco,setup_slack_ns,0.095183
+das_top-eco,power_mw,106.441
+das_top-eco,setup_slack_ns,0.503726
 das_top-eco,synth_cells,19055
-das_top-eco,timed_endpoints,26563
+das_top-eco,timed_endpoints,26582
 das_top-eco,window_cycles_at_two_depths,37142
-das_top-eco,wire_length_um,2.46376e+06
+das_top-eco,wire_length_um,2.38734e+06

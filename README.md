@@ -71,7 +71,7 @@ the same folder; a clean-checkout run of the release commit has not been made ye
 | das_group | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
 | das_top | SIGNOFF FAIL on `record` only (new layout), 30 passed; after `--record`, SIGNOFF PASS | flat timing, scan flush, reset X check, floorplan: pass; clock report: FAIL (partition pins 0.060 ns apart at the slow corner, budget 0.05 ns) |
 | das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
-| das_top-eco | SIGNOFF FAIL on `record` only (new layout), 31 passed; figures recorded after the run with `--record` | flat timing, floorplan with frozen macros: pass; clock report: FAIL (u_group2 +0.055 ns after the top's registers at the fast corner, budget 0.05 ns) |
+| das_top-eco | SIGNOFF FAIL on `record` only (new layout), 31 passed; after `--record`, SIGNOFF PASS | flat timing, floorplan with frozen macros: pass; clock report: FAIL (u_group2 +0.055 ns after the top's registers at the fast corner, budget 0.05 ns) |
 
 | Figure (sign-off) | das_group | das_top | das_group-eco | das_top-eco |
 |---|---|---|---|---|
