@@ -147,6 +147,34 @@ foreach clock $clocks {
   }
 }
 
+# Port slew
+# At the top, the spine's tap drives the partition's clock pin with a slew of
+# its own, which an ideal port leaves out and which delays the partition's
+# first clock buffers. With the ideal port, the registers' mean on clk_core is
+# given again at a port slew of 0.1 ns, so that the top's ECO round
+# (flow/das_top/clock_trim.tcl) can take the partition's insertion delay at
+# the slew that each pin has.
+if {$ideal_port && $::env(CLOCK_LEVEL) eq "das_group"} {
+  set port_slew 0.1
+  set_input_transition $port_slew [get_ports clk_core]
+  worst_slack -max
+  set times {}
+  foreach pin [dict get $classes registers] {
+    set pin_clocks [get_property $pin clocks]
+    if {[llength $pin_clocks] == 1 && [get_name [lindex $pin_clocks 0]] eq "clk_core"} {
+      set time [pin_arrival $pin]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  if {![llength $times]} {
+    puts "clock_report: FAIL, no clk_core register arrival at a port slew of $port_slew ns"
+    exit 1
+  }
+  lappend rows [row $corner clk_core [format "registers, slew %.3f" $port_slew] $times]
+}
+
 # ----------------------------------------------------------------------------
 # Across the levels
 # ----------------------------------------------------------------------------

@@ -61,8 +61,8 @@ foreach net [$block getNets] {
 }
 puts "clock: $split clock buffers added where a clock net drove more than 8 pins"
 
-# Trial flow 1.1: delay at the spine's root, see clock_offset.tcl. Release
-# 1.0 (TOP_FLOW=1.0, the default) is built without it.
+# Flow 1.1 (the default): delay at the spine's root, see clock_offset.tcl.
+# Flow 1.0 (TOP_FLOW=1.0, release 1.0) is built without it.
 if {$::env(TOP_FLOW) eq "1.1"} {
   source $::env(PROJECT_ROOT)/flow/das_top/clock_offset.tcl
 }

@@ -1,8 +1,9 @@
 # ============================================================================
-# clock_offset.tcl  Delay at the spine's root (trial flow 1.1 only)
+# clock_offset.tcl  Delay at the spine's root (flow 1.1)
 # ============================================================================
-# Sourced by clock.tcl when TOP_FLOW is 1.1. Release 1.0 (commit af47011)
-# was built without it.
+# Sourced by clock.tcl when TOP_FLOW is 1.1, the default. Release 1.0
+# (commit af47011, TOP_FLOW=1.0) was built without it. The ECO round trims
+# the spine again on the routed database (clock_trim.tcl).
 
 # ----------------------------------------------------------------------------
 # Spine root delay
@@ -20,90 +21,38 @@
 # views; GROUP_CLOCK_REPORT names it). That report leaves out the partition
 # SDC's driving cell at the clock port, as the views do, since here the
 # spine's buffer beside the pin drives it: with the SDC's sg13g2_buf_2 the
-# mean lay 0.38 ns later at the slow corner (2.618 ns against 2.245 ns). The mean of the registers is the
-# reference of the port budgets (doc/spec.rst, section Clock trees).
+# mean lay 0.38 ns later at the slow corner (2.618 ns against 2.245 ns). The
+# report also gives the mean at a port slew of 0.1 ns, and each pin's
+# estimated slew interpolates between the two (clock_arrivals.tcl). The mean
+# of the registers is the reference of the port budgets (doc/spec.rst,
+# section Clock trees).
 
-global inside top_pins group_pins
-proc partition_means {report} {
-  if {![file readable $report]} {
-    error "clock: no partition clock report '$report'"
-  }
-  set file [open $report]
-  set means {}
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^(slow|fast)\s+clk_core\s+registers\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)} $line \
-           -> corner pins low mean high]} {
-      dict set means $corner $mean
-    }
-  }
-  close $file
-  foreach corner {slow fast} {
-    if {![dict exists $means $corner] || ![string is double -strict [dict get $means $corner]]} {
-      error "clock: no $corner register row in $report"
-    }
-  }
-  return $means
-}
+source $::env(PROJECT_ROOT)/flow/das_top/clock_arrivals.tcl
+
+global means top_pins group_pins
 set means [partition_means $::env(GROUP_CLOCK_REPORT)]
-foreach corner {slow fast} {
-  set inside($corner) [dict get $means $corner]
-}
-puts [format "clock: partition registers' mean insertion %.3f ns slow, %.3f ns fast (%s)" \
-  $inside(slow) $inside(fast) $::env(GROUP_CLOCK_REPORT)]
+puts [format "clock: partition registers' mean insertion %.3f ns slow, %.3f ns fast with an ideal port (%s)" \
+  [dict get $means slow] [dict get $means fast] $::env(GROUP_CLOCK_REPORT)]
 
-# Rising arrival midway between early and late at the slow and the fast
-# corner, in ns. The iterator gives one path per corner, and the slow
-# corner's is the later one.
-proc corner_arrivals {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  foreach min_max {max min} {
-    set times {}
-    set iterator [$vertex path_iterator rise $min_max]
-    while {[$iterator has_next]} {
-      lappend times [[$iterator next] arrival]
-    }
-    $iterator finish
-    set arrivals($min_max) $times
-  }
-  set slow [expr {([tcl::mathfunc::max {*}$arrivals(max)] + [tcl::mathfunc::max {*}$arrivals(min)]) / 2e-9}]
-  set fast [expr {([tcl::mathfunc::min {*}$arrivals(max)] + [tcl::mathfunc::min {*}$arrivals(min)]) / 2e-9}]
-  return [list $slow $fast]
-}
+set top_pins [top_register_pins]
+set group_pins [partition_clock_pins $block]
 
-set top_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set pin_clocks [get_property $pin clocks]
-  if {[llength $pin_clocks] == 1 && [get_name [lindex $pin_clocks 0]] eq "clk_core"
-      && [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend top_pins $pin
-  }
-}
-set group_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "das_group"} {
-    lappend group_pins [get_pins [$inst getName]/clk_core]
-  }
-}
-
-# Partition registers' mean less the top registers' mean, slow and fast
+# Partition registers' mean less the top registers' mean, slow and fast, with
+# each partition's insertion delay at its pin's slew (clock_arrivals.tcl)
 proc partition_offset {} {
-  global top_pins group_pins inside
+  global means top_pins group_pins
   estimate_parasitics -placement
   worst_slack -max
-  foreach name {top group} {
-    set sum(slow) 0.0
-    set sum(fast) 0.0
-    foreach pin [set ${name}_pins] {
-      lassign [corner_arrivals $pin] slow fast
-      set sum(slow) [expr {$sum(slow) + $slow}]
-      set sum(fast) [expr {$sum(fast) + $fast}]
-    }
-    foreach corner {slow fast} {
-      set mean($name,$corner) [expr {$sum($corner) / [llength [set ${name}_pins]]}]
-    }
+  lassign [mean_arrivals $top_pins] top(slow) top(fast)
+  set sum(slow) 0.0
+  set sum(fast) 0.0
+  foreach pin $group_pins {
+    lassign [partition_arrivals $means $pin] group(slow) group(fast)
+    set sum(slow) [expr {$sum(slow) + $group(slow)}]
+    set sum(fast) [expr {$sum(fast) + $group(fast)}]
   }
-  return [list [expr {$mean(group,slow) + $inside(slow) - $mean(top,slow)}] \
-               [expr {$mean(group,fast) + $inside(fast) - $mean(top,fast)}]]
+  return [list [expr {$sum(slow) / [llength $group_pins] - $top(slow)}] \
+               [expr {$sum(fast) / [llength $group_pins] - $top(fast)}]]
 }
 
 proc worst_offset {offsets} {

@@ -9,8 +9,9 @@
 # between the middle two partitions, one buffer midway between each pair and
 # one beside each partition's clock pin. The tree builder then balances the
 # band's registers against the spine, using the insertion delay that the
-# partition views give. In trial flow 1.1 (TOP_FLOW=1.1) clock.tcl then
-# delays the spine's root by what that figure overstates.
+# partition views give. In flow 1.1 (TOP_FLOW=1.1, the default) clock.tcl
+# then delays the spine's root by what that figure overstates, and the ECO
+# round trims the spine's buffers on the routed database (clock_trim.tcl).
 #
 # clk_tx serves the two transmit registers at the west and east edges and the
 # reset synchronizer near the clock pins, which the tree builder had put on
@@ -46,7 +47,7 @@ proc add_tap {input_net x y} {
 # balanced the registers against a spine that routing made faster. These
 # values bring both within 0.02 ns of extraction on that layout at the slow
 # and fast corners. They hold for this session only.
-# Trial flow 1.1 only; release 1.0 (the default) keeps the kit's values.
+# Flow 1.1 only (the default); flow 1.0 (release 1.0) keeps the kit's values.
 if {$::env(TOP_FLOW) eq "1.1"} {
   set_wire_rc -clock -resistance 0.4e-3 -capacitance 1.5e-4
 }

@@ -51,6 +51,15 @@ TOP_CLOCK_REPORT_INPUTS := scripts/clock_report.sh scripts/clock_report.tcl
 TOP_CLOCK_REPORT        := $(GROUP_CLOCK_REPORT)
 endif
 
+# Flow 1.1 trims the partition clock spine in the ECO round, against the
+# partition's clock report (flow/das_top/clock_trim.tcl). CLOCK_TRIM_SLEW is
+# the slew (ns) that a resized spine buffer may leave at a spine input or a
+# partition pin.
+ifeq ($(TOP_FLOW),1.1)
+TOP_TRIM_INPUTS := flow/das_top/clock_trim.tcl flow/das_top/clock_arrivals.tcl
+top_trim = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/das_top/clock_trim.tcl CLOCK_TRIM_REPORT=$(1) CLOCK_TRIM_SLEW=0.15
+endif
+
 # The top starts again whenever the partition's views change.
 TOP_SYNTH_KEY     := $(call key,$(GROUP_VIEW_KEY),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY),$(TOP_FLOORPLAN_INPUTS))
@@ -58,10 +67,12 @@ TOP_GLOBAL_KEY    := $(call key,$(TOP_FLOORPLAN_KEY)$(if $(TOP_PLACE_HOOKS), flo
 TOP_DETAIL_KEY    := $(call key,$(TOP_GLOBAL_KEY),$(TOP_DETAIL_INPUTS))
 TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY) flow $(TOP_FLOW),$(TOP_LAYOUT) \
                        flow/das_top/clock_taps.tcl flow/das_top/clock.tcl flow/das_top/clock_offset.tcl \
+                       flow/das_top/clock_arrivals.tcl \
                        $(TOP_CLOCK_REPORT_INPUTS))
 TOP_ROUTE_KEY     := $(call key,$(TOP_CLOCK_KEY),flow/das_top/antenna.tcl)
 TOP_DRT_KEY       := $(call key,$(TOP_ROUTE_KEY),)
-TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY)$(ECO_FLOW_KEY),flow/lib/eco.tcl flow/lib/layer_rc.tcl)
+TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY)$(ECO_FLOW_KEY),flow/lib/eco.tcl flow/lib/layer_rc.tcl \
+                       $(TOP_TRIM_INPUTS))
 TOP_FINAL_KEY     := $(call key,$(TOP_ECO_KEY),)
 
 TOP_SYNTH     := $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
@@ -175,10 +186,11 @@ $(TOP_DRT): | $(TOP_ROUTE)
 	@$(stamp)
 
 # Timing repair on the routed database, rerouting the touched nets
-$(TOP_ECO): | $(TOP_DRT)
+$(TOP_ECO): | $(TOP_DRT) $(TOP_CLOCK_REPORT)
 	@mkdir -p $(TOP_REPORTS)/eco
 	SECONDS=0; $(foreach phase,extract repair,\
 	  ECO_PHASE=$(phase) ECO_INPUT=$(TOP_RESULTS)/5_route_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  $(call top_trim,$(TOP_CLOCK_REPORT)) \
 	  ECO_OUTPUT_DIR=$(TOP_REPORTS)/eco ECO_LIBERTY_SLOW="$(TOP_LIBERTY_slow)" \
 	  ECO_LIBERTY_FAST="$(TOP_LIBERTY_fast)" ECO_DONT_USE="$(KIT_DONT_USE)" \
 	  ECO_ROUTING_TCL="flow/lib/fastroute.tcl" \
@@ -189,7 +201,7 @@ $(TOP_ECO): | $(TOP_DRT)
 	  $(TOP_OPENROAD) flow/lib/eco.tcl > $(TOP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(TOP)/eco_$(phase).log; exit 1; };) \
 	  echo "eco $$SECONDS s" >> $(TOP_TIMES)
-	@grep '^eco:' $(TOP)/eco_repair.log
+	@grep -E '^(eco|clock_trim):' $(TOP)/eco_repair.log
 	@$(stamp)
 
 # Final database, extraction and GDS with the partition's layout

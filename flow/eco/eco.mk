@@ -144,6 +144,20 @@ $(ECO_GROUP_VIEW): | $(ECO_GROUP_FINAL)
 	  echo "abstract $(corner) $$SECONDS s" >> $(ECO_GROUP_TIMES);)
 	@$(stamp)
 
+# Clock report of the ECO partition, written as the partition's build writes
+# its own (GROUP_CLOCK_REPORT). The top's ECO round trims the partition clock
+# spine against it in flow 1.1. The report times the ECO netlist, which has
+# no banned cell, with the kit's Liberty, whose other cells the update leaves
+# as they are, and the ECO round's extraction.
+ECO_GROUP_CLOCK_REPORT := $(ECO_GROUP_VIEWS)/clock/clock_report.txt
+
+$(ECO_GROUP_CLOCK_REPORT): $(ECO_GROUP_VIEW) scripts/clock_report.sh scripts/clock_report.tcl
+	@mkdir -p $(@D); rm -f $@
+	scripts/clock_report.sh -o $(@D) --ideal-port das_group $(ECO_GROUP_RESULTS)/6_final.odb \
+	  $(ECO_GROUP_SPEF_slow) $(ECO_GROUP_SPEF_fast) > $(@D)/clock_report.log 2>&1 \
+	  || test -s $@ || { tail -20 $(@D)/clock_report.log; exit 1; }
+	@grep -E '^(slow|fast) +clk_core +registers' $@
+
 das_group_eco_clean:
 	rm -rf $(ECO_GROUP)
 
@@ -169,7 +183,7 @@ ECO_TOP_LIBERTY_fast := $(KIT_UPDATE_LIBERTY_fast) $(ECO_GROUP_VIEWS)/das_group_
 
 ECO_TOP_PROOF_KEY  := $(call key,$(TOP_SYNTH_KEY) $(ECO_GROUP_VIEW_KEY),$(ECO_PROOF_INPUTS))
 ECO_TOP_SWAP_KEY   := $(call key,$(TOP_FINAL_KEY) $(ECO_GROUP_VIEW_KEY),$(ECO_SWAP_INPUTS))
-ECO_TOP_REPAIR_KEY := $(call key,$(ECO_TOP_SWAP_KEY)$(ECO_FLOW_KEY),$(ECO_REPAIR_INPUTS))
+ECO_TOP_REPAIR_KEY := $(call key,$(ECO_TOP_SWAP_KEY)$(ECO_FLOW_KEY),$(ECO_REPAIR_INPUTS) $(TOP_TRIM_INPUTS))
 ECO_TOP_FINAL_KEY  := $(call key,$(ECO_TOP_REPAIR_KEY),scripts/banned_cells.py)
 
 ECO_TOP_PROOF  := $(ECO_TOP_STAMPS)/proof.$(ECO_TOP_PROOF_KEY)
@@ -213,9 +227,10 @@ $(ECO_TOP_SWAP): | $(TOP_RESULTS)/6_final.odb $(ECO_GROUP_VIEW) $(KIT_UPDATE_STA
 	@$(stamp)
 
 # Repair round at the raised wire capacitance
-$(ECO_TOP_REPAIR): | $(ECO_TOP_SWAP)
+$(ECO_TOP_REPAIR): | $(ECO_TOP_SWAP) $(if $(TOP_TRIM_INPUTS),$(ECO_GROUP_CLOCK_REPORT))
 	SECONDS=0; $(foreach phase,extract repair,\
 	  ECO_PHASE=$(phase) ECO_INPUT=$(ECO_TOP_RESULTS)/5_route_swapped.odb \
+	  $(call top_trim,$(ECO_GROUP_CLOCK_REPORT)) \
 	  ECO_OUTPUT=$(ECO_TOP_RESULTS)/5_route.odb ECO_OUTPUT_DIR=$(ECO_TOP_REPORTS)/eco \
 	  ECO_LIBERTY_SLOW="$(ECO_TOP_LIBERTY_slow)" ECO_LIBERTY_FAST="$(ECO_TOP_LIBERTY_fast)" \
 	  ECO_DONT_USE="$(KIT_UPDATE_DONT_USE)" ECO_ROUTING_TCL="flow/lib/fastroute.tcl" \
@@ -226,7 +241,7 @@ $(ECO_TOP_REPAIR): | $(ECO_TOP_SWAP)
 	  $(TOP_OPENROAD) flow/lib/eco.tcl > $(ECO_TOP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(ECO_TOP)/eco_$(phase).log; exit 1; };) \
 	  echo "eco $$SECONDS s" >> $(ECO_TOP_TIMES)
-	@grep '^eco:' $(ECO_TOP)/eco_repair.log
+	@grep -E '^(eco|clock_trim):' $(ECO_TOP)/eco_repair.log
 	@$(stamp)
 
 # Fill, final database and GDS, the final timing, and the banned-cell count

@@ -183,6 +183,15 @@ proc restore_parasitics {} {
   }
 }
 
+# Level's own edits
+# ECO_PRE_REPAIR_TCL, when set, edits the routed database with the extraction
+# read (the top's clock trim, flow/das_top/clock_trim.tcl). Its cells count
+# as changed below, and the repair times against its result.
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+  report_round edits
+}
+
 # Repair
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
