@@ -188,7 +188,7 @@ $(TOP_DRT): | $(TOP_ROUTE)
 # Timing repair on the routed database, rerouting the touched nets
 $(TOP_ECO): | $(TOP_DRT) $(TOP_CLOCK_REPORT)
 	@mkdir -p $(TOP_REPORTS)/eco
-	SECONDS=0; $(foreach phase,extract repair,\
+	SECONDS=0; $(foreach phase,extract $(if $(TOP_TRIM_INPUTS),edit) repair,\
 	  ECO_PHASE=$(phase) ECO_INPUT=$(TOP_RESULTS)/5_route_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	  $(call top_trim,$(TOP_CLOCK_REPORT)) \
 	  ECO_OUTPUT_DIR=$(TOP_REPORTS)/eco ECO_LIBERTY_SLOW="$(TOP_LIBERTY_slow)" \
@@ -201,7 +201,7 @@ $(TOP_ECO): | $(TOP_DRT) $(TOP_CLOCK_REPORT)
 	  $(TOP_OPENROAD) flow/lib/eco.tcl > $(TOP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(TOP)/eco_$(phase).log; exit 1; };) \
 	  echo "eco $$SECONDS s" >> $(TOP_TIMES)
-	@grep -E '^(eco|clock_trim):' $(TOP)/eco_repair.log
+	@grep -hE '^(eco|clock_trim):' $(if $(TOP_TRIM_INPUTS),$(TOP)/eco_edit.log) $(TOP)/eco_repair.log
 	@$(stamp)
 
 # Final database, extraction and GDS with the partition's layout

@@ -228,7 +228,7 @@ $(ECO_TOP_SWAP): | $(TOP_RESULTS)/6_final.odb $(ECO_GROUP_VIEW) $(KIT_UPDATE_STA
 
 # Repair round at the raised wire capacitance
 $(ECO_TOP_REPAIR): | $(ECO_TOP_SWAP) $(if $(TOP_TRIM_INPUTS),$(ECO_GROUP_CLOCK_REPORT))
-	SECONDS=0; $(foreach phase,extract repair,\
+	SECONDS=0; $(foreach phase,extract $(if $(TOP_TRIM_INPUTS),edit) repair,\
 	  ECO_PHASE=$(phase) ECO_INPUT=$(ECO_TOP_RESULTS)/5_route_swapped.odb \
 	  $(call top_trim,$(ECO_GROUP_CLOCK_REPORT)) \
 	  ECO_OUTPUT=$(ECO_TOP_RESULTS)/5_route.odb ECO_OUTPUT_DIR=$(ECO_TOP_REPORTS)/eco \
@@ -241,7 +241,7 @@ $(ECO_TOP_REPAIR): | $(ECO_TOP_SWAP) $(if $(TOP_TRIM_INPUTS),$(ECO_GROUP_CLOCK_R
 	  $(TOP_OPENROAD) flow/lib/eco.tcl > $(ECO_TOP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(ECO_TOP)/eco_$(phase).log; exit 1; };) \
 	  echo "eco $$SECONDS s" >> $(ECO_TOP_TIMES)
-	@grep -E '^(eco|clock_trim):' $(ECO_TOP)/eco_repair.log
+	@grep -hE '^(eco|clock_trim):' $(if $(TOP_TRIM_INPUTS),$(ECO_TOP)/eco_edit.log) $(ECO_TOP)/eco_repair.log
 	@$(stamp)
 
 # Fill, final database and GDS, the final timing, and the banned-cell count

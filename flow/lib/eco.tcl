@@ -7,7 +7,15 @@
 # extracted. This round times the routed database with parasitics extracted
 # as sign-off extracts them, repairs it, and reroutes only the touched nets.
 
-read_db $::env(ECO_INPUT)
+# A level with edits of its own (ECO_PRE_REPAIR_TCL, the top's clock trim)
+# makes them in a phase of its own, between the extraction and the repair,
+# and the repair starts from the edited database.
+set edits [expr {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}]
+if {$::env(ECO_PHASE) eq "repair" && $edits} {
+  read_db $::env(ECO_OUTPUT_DIR)/edited.odb
+} else {
+  read_db $::env(ECO_INPUT)
+}
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
@@ -87,6 +95,59 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# Cells as they stand: master, location and orientation by name
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Legalization
+# Only new and resized cells move, so that the rest keep their wires.
+proc legalize {cells} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Level's own edits
+# The edit phase times the routed database with its extraction, sources
+# ECO_PRE_REPAIR_TCL and legalizes the cells that it resized. The repair
+# phase starts from the edited database and counts each edited cell as
+# resized, so that its nets keep their wires until the repair's own changes
+# are routed, as a cell that the repair resizes does. In the repair session
+# itself, the estimator kept the edited nets as changed and the repair stopped
+# with EST-0104 (inconsistent parasitics state).
+if {$::env(ECO_PHASE) eq "edit"} {
+  remove_fillers
+  set cells [cell_snapshot]
+  source $::env(ECO_PRE_REPAIR_TCL)
+  legalize $cells
+  set edited [open $::env(ECO_OUTPUT_DIR)/edited_cells.txt w]
+  dict for {name cell} $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $cell ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      puts $edited [list $name {*}$cell]
+    }
+  }
+  close $edited
+  write_db $::env(ECO_OUTPUT_DIR)/edited.odb
+  exit
+}
+
 # Estimates for new and changed nets
 # The resizer estimates each net that it changes from its global route, with
 # the kit's layer capacitance scaled by corner as the extraction is.
@@ -155,9 +216,15 @@ proc net_pins {net} {
   }]
 }
 
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+set cells [cell_snapshot]
+if {$::env(ECO_PHASE) eq "repair" && $edits} {
+  set edited [open $::env(ECO_OUTPUT_DIR)/edited_cells.txt]
+  set lines [lsearch -all -inline -not [split [read $edited] \n] {}]
+  close $edited
+  foreach line $lines {
+    dict set cells [lindex $line 0] [lrange $line 1 end]
+  }
+  puts "eco: [llength $lines] cells edited before the repair"
 }
 set connections [dict create]
 foreach net [signal_nets] {
@@ -181,15 +248,6 @@ proc restore_parasitics {} {
       est::estimate_parasitic_net [sta::find_net $name]
     }
   }
-}
-
-# Level's own edits
-# ECO_PRE_REPAIR_TCL, when set, edits the routed database with the extraction
-# read (the top's clock trim, flow/das_top/clock_trim.tcl). Its cells count
-# as changed below, and the repair times against its result.
-if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
-  source $::env(ECO_PRE_REPAIR_TCL)
-  report_round edits
 }
 
 # Repair
@@ -296,22 +354,7 @@ if {[hold_delay_cells]} {
 }
 report_round repair
 
-# Legalization
-# Only new and resized cells move, so that the rest keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize $cells
 
 # Changes
 # A net loses its wires when its pins changed or one of its cells is new,
