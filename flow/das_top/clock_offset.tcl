@@ -2,8 +2,9 @@
 # clock_offset.tcl  Delay at the spine's root (flow 1.1)
 # ============================================================================
 # Sourced by clock.tcl when TOP_FLOW is 1.1, the default. Release 1.0
-# (commit af47011, TOP_FLOW=1.0) was built without it. The ECO round trims
-# the spine again on the routed database (clock_trim.tcl).
+# (commit af47011, TOP_FLOW=1.0) was built without it. In the trial
+# TOP_CLOCK_TRIM=1 the ECO rounds trim the spine again on the routed database
+# (clock_trim.tcl).
 
 # ----------------------------------------------------------------------------
 # Spine root delay
@@ -22,8 +23,9 @@
 # SDC's driving cell at the clock port, as the views do, since here the
 # spine's buffer beside the pin drives it: with the SDC's sg13g2_buf_2 the
 # mean lay 0.38 ns later at the slow corner (2.618 ns against 2.245 ns). The
-# report also gives the mean at a port slew of 0.1 ns, and each pin's
-# estimated slew interpolates between the two (clock_arrivals.tcl). The mean
+# report also gives the mean at a port slew of 0.1 ns; in the trial
+# TOP_CLOCK_TRIM=1 each pin's estimated slew interpolates between the two
+# (clock_arrivals.tcl). The mean
 # of the registers is the reference of the port budgets (doc/spec.rst,
 # section Clock trees).
 
@@ -37,13 +39,19 @@ puts [format "clock: partition registers' mean insertion %.3f ns slow, %.3f ns f
 set top_pins [top_register_pins]
 set group_pins [partition_clock_pins $block]
 
-# Partition registers' mean less the top registers' mean, slow and fast, with
-# each partition's insertion delay at its pin's slew (clock_arrivals.tcl)
+# Partition registers' mean less the top registers' mean, slow and fast. The
+# trial TOP_CLOCK_TRIM=1 takes each partition's insertion delay at its pin's
+# slew (clock_arrivals.tcl); flow 1.1 takes the ideal port's mean.
 proc partition_offset {} {
   global means top_pins group_pins
   estimate_parasitics -placement
   worst_slack -max
   lassign [mean_arrivals $top_pins] top(slow) top(fast)
+  if {![info exists ::env(TOP_CLOCK_TRIM)] || $::env(TOP_CLOCK_TRIM) ne "1"} {
+    lassign [mean_arrivals $group_pins] group(slow) group(fast)
+    return [list [expr {$group(slow) + [dict get $means slow] - $top(slow)}] \
+                 [expr {$group(fast) + [dict get $means fast] - $top(fast)}]]
+  }
   set sum(slow) 0.0
   set sum(fast) 0.0
   foreach pin $group_pins {

@@ -1,11 +1,12 @@
 # ============================================================================
-# clock_trim.tcl  Partition clock spine trimmed on the routed top (flow 1.1)
+# clock_trim.tcl  Partition clock spine trimmed on the routed top (trial)
 # ============================================================================
-# Sourced by flow/lib/eco.tcl (ECO_PRE_REPAIR_TCL) in the top's ECO rounds,
-# frozen and kit update, once the round has read the extraction of the routed
-# database at both corners and the constraints, and before its repair. The
-# buffers resized here count as resized cells of the round, so their nets are
-# routed again with the repair's.
+# Sourced by flow/lib/eco.tcl (ECO_PRE_REPAIR_TCL) in the trial
+# TOP_CLOCK_TRIM=1, in the edit phase of the top's ECO rounds, frozen and kit
+# update, with the extraction of the routed database read at both corners and
+# the constraints, before the repair. The buffers resized here count as
+# resized cells of the repair phase, so their nets are routed again with the
+# repair's.
 #
 # clock_offset.tcl sets the spine's root delay on estimated wires when the
 # tree is built. Routed and extracted, the two halves of the spine differ:
@@ -17,11 +18,13 @@
 # +0.037 to +0.055 ns against the top's registers at the fast corner (budget
 # 0.05 ns). Neither shows before routing.
 #
-# Each buffer that drives only the spine, from the root delay buffers to the
-# taps beside the partition pins, may take another size among
-# sg13g2_buf_2, _4, _8 and _16. One size change at a time, the one that most
-# lowers the worst budget figure below is kept, until none lowers it by
-# 1 ps:
+# Each buffer between the clock port and the partition pins that drives only
+# the spine (the root delay buffers, the spine's taps and the tree builder's
+# buffers on the spine, such as the one that it puts in front of the root)
+# may take another size among sg13g2_buf_2, _4, _8 and _16. One size change
+# at a time is kept: the one that lowers the worst of the figures below the
+# most, by 1 ps or more, or, leaving the worst as it is, lowers the sum of
+# their squares; the search stops when no change does either, or after 24:
 #   - the spread of the four pin arrivals at each corner, and
 #   - at each corner, each partition's pin arrival plus its registers' mean
 #     insertion delay at the pin's slew (the partition's clock report,

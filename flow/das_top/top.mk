@@ -51,11 +51,11 @@ TOP_CLOCK_REPORT_INPUTS := scripts/clock_report.sh scripts/clock_report.tcl
 TOP_CLOCK_REPORT        := $(GROUP_CLOCK_REPORT)
 endif
 
-# Flow 1.1 trims the partition clock spine in the ECO round, against the
-# partition's clock report (flow/das_top/clock_trim.tcl). CLOCK_TRIM_SLEW is
-# the slew (ns) that a resized spine buffer may leave at a spine input or a
-# partition pin.
-ifeq ($(TOP_FLOW),1.1)
+# The trial TOP_CLOCK_TRIM=1 trims the partition clock spine in the ECO
+# rounds, against the partition's clock report (flow/das_top/clock_trim.tcl).
+# CLOCK_TRIM_SLEW is the slew (ns) that a resized spine buffer may leave at a
+# spine input or a partition pin.
+ifeq ($(TOP_CLOCK_TRIM),1)
 TOP_TRIM_INPUTS := flow/das_top/clock_trim.tcl flow/das_top/clock_arrivals.tcl
 top_trim = ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/das_top/clock_trim.tcl CLOCK_TRIM_REPORT=$(1) CLOCK_TRIM_SLEW=0.15
 endif
@@ -65,7 +65,7 @@ TOP_SYNTH_KEY     := $(call key,$(GROUP_VIEW_KEY),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_KEY := $(call key,$(TOP_SYNTH_KEY),$(TOP_FLOORPLAN_INPUTS))
 TOP_GLOBAL_KEY    := $(call key,$(TOP_FLOORPLAN_KEY)$(if $(TOP_PLACE_HOOKS), flow $(TOP_FLOW)),$(TOP_GLOBAL_INPUTS))
 TOP_DETAIL_KEY    := $(call key,$(TOP_GLOBAL_KEY),$(TOP_DETAIL_INPUTS))
-TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY) flow $(TOP_FLOW),$(TOP_LAYOUT) \
+TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY) flow $(TOP_FLOW)$(if $(filter 1,$(TOP_CLOCK_TRIM)), trim),$(TOP_LAYOUT) \
                        flow/das_top/clock_taps.tcl flow/das_top/clock.tcl flow/das_top/clock_offset.tcl \
                        flow/das_top/clock_arrivals.tcl \
                        $(TOP_CLOCK_REPORT_INPUTS))

@@ -1,0 +1,123 @@
+==================================================
+Trial: partition clock spine trimmed after routing
+==================================================
+
+.. sectnum::
+
+Summary
+=======
+
+Release 1.1 (``runs/signoff_run_1_1.rst``) missed two budgets of the top's clock report: the four
+partition clock pins arrived 0.060 ns apart at the slow corner (budget 0.05 ns), and in the ECO
+build u_group2's registers arrived +0.055 ns after the top's at the fast corner (budget 0.05 ns).
+This trial traced the cause of the first and tried one fix for both: the top's ECO rounds resize
+the clock spine's buffers on the extracted layout (``flow/das_top/clock_trim.tcl``), and the
+tree's root delay counts each partition's insertion delay at its pin's slew
+(``flow/das_top/clock_offset.tcl``). It is behind the make variable ``TOP_CLOCK_TRIM=1``, off by
+default. It did not meet the budgets once the resized buffers' nets were routed again, so it
+stays a trial; the figures are below.
+
+Cause of the pin spread
+=======================
+
+Read with sign-off's extraction of release 1.1's top (slow corner, latest rising arrival), the
+spine from ``clktap_0`` to the pins is not the seven buffers that ``clock_taps.tcl`` places: the
+tree builder buffered each spine net again, with chains of ``sg13g2_buf_16`` at about 200 um
+pitch (``clkbuf_*_clktap_0_clk``, ``clkbuf_*_clktap_1_clk``, ``clkbuf_*_clktap_2_clk``). Their
+placement and routing are nearly mirror images, and the east pins still arrive later, the
+difference building up in small steps along the two halves:
+
+================================================= ============ ============
+Point (east less west, ns)                         West         East
+================================================= ============ ============
+second branch buffer output                        2.330        2.346
+its 550 um Metal3 net at the branch tap            2.353        2.379
+branch tap output (``clktap_1``, ``clktap_2``)     2.478        2.519
+leaf tap input                                     2.751        2.802
+partition pin (u_group0, u_group2)                 2.903        2.955
+================================================= ============ ============
+
+The two 550 um branch nets are of equal length on the same layer (561 um and 556 um of Metal3)
+and take 0.023 and 0.033 ns, so their coupling differs; one east leaf net
+(``clknet_1_0__leaf_clktap_2_clk``) runs 236 um on Metal5, whose capacitance per um is the highest
+of the routing layers. None of this is visible before routing, where the estimates see two equal
+halves.
+
+Method
+======
+
+- ``scripts/clock_report.tcl`` with ``--ideal-port`` gives the partition registers' mean on
+  ``clk_core`` also at a port slew of 0.1 ns (2.297 ns against 2.246 ns ideal at the slow corner,
+  1.045 against 1.012 ns fast, on release 1.1's partition). On release 1.1's top the ideal
+  port's mean put every partition 0.024 ns (slow) and 0.007 ns (fast) earlier than its registers'
+  flat arrivals; the pin's slew (0.066 ns slow, 0.028 ns fast) accounts for it.
+- With ``TOP_CLOCK_TRIM=1`` the tree stage's root delay takes each partition's insertion delay
+  interpolated at its pin's estimated slew, and the top's ECO rounds gain an edit phase between
+  extraction and repair (``flow/lib/eco.tcl``): every buffer between the clock port and the pins
+  that drives only the spine may change size (``sg13g2_buf_2`` to ``_16``), one change at a time,
+  to lower the worst of the pin spread and the eight offsets. The repair then counts the
+  resized buffers as resized cells, so their nets are routed again with the repair's. (In the
+  repair session itself the edits stopped the resizer with EST-0104.)
+
+Runs
+====
+
+- Reproduction on release 1.1's routed top (``5_route_drt.odb`` of the run of commit 7d7b182),
+  the ECO round alone: four buffers resized, pin spread 0.060 to 0.032 ns (slow) by the round's
+  timing before routing again, 0.038 ns (slow) and 0.020 ns (fast) by the round's own extraction
+  after it.
+- Build of commit 1424343 with ``TOP_CLOCK_TRIM=1`` (the variable did not exist yet; the trim was
+  then on by default), ``make -j3 signoff_top_eco_build`` in a folder seeded with release 1.1's
+  partition builds. The partition's ECO round, final database and the partition's ECO build came
+  out byte for byte equal to release 1.1's (``md5sum`` of ``5_route.odb`` and ``6_final.odb``).
+  The top was built again from synthesis.
+
+Figures of that build, slow corner first:
+
+The trim resized ``clktap_1`` to ``sg13g2_buf_4``, ``clktap_2`` and ``clkbuf_1_0_2_clk_core`` to
+``sg13g2_buf_8`` in das_top, and ``clktap_1`` back to ``sg13g2_buf_16`` and
+``clkbuf_1_0_1_clk_core`` to ``sg13g2_buf_8`` in das_top-eco. The tree stage had put three
+``sg13g2_buf_16`` at the spine's root (estimated offset -0.021 ns slow, +0.030 ns fast).
+
+============================================ ===================== =====================
+Figure (slow / fast corner)                  das_top               das_top-eco
+============================================ ===================== =====================
+pin spread before the trim, round's timing   0.043 / 0.026 ns      0.062 / 0.022 ns
+pin spread after the trim, not yet rerouted  0.015 / 0.008 ns      0.011 / 0.006 ns
+pin spread, sign-off's clock report          **0.051** / 0.017 ns  0.016 / 0.011 ns
+offsets at the slow corner, clock report     +0.001 to -0.050 ns   **-0.047 to -0.060**
+offsets at the fast corner, clock report     -0.002 to -0.019 ns   +0.007 to +0.017 ns
+setup / hold after the ECO round, round's    +0.303 / +0.036 ns    +0.148 / +0.026 ns
+============================================ ===================== =====================
+
+The clock reports were run with ``scripts/clock_report.sh das_top`` on the build's final
+databases, with sign-off's extraction of each top (``signoff run signoff/das_top.toml`` in full
+for das_top, ``--only parasitics`` for das_top-eco) and release 1.1's partition reports and
+sign-off parasitics, whose partition layouts are the same bytes. The frozen top's sign-off run
+in that folder gave setup +0.303 ns and hold +0.036 ns; it failed ``levels``, ``lvs`` and
+``drc`` because the partition's sign-off folder had been copied from release 1.1's run, whose GDS
+differs from the rebuilt one in its date stamp, so those three verdicts and its power figure
+(without the partition's run) say nothing about the layout.
+
+Findings
+========
+
+1. Resizing a spine buffer reroutes both its nets, and on the spine one of them is always a long
+   branch or leaf net. Routed again, those nets moved the pins by up to 0.036 ns (frozen build:
+   u_group2 predicted 2.780 ns, 2.754 ns after routing), as much as the trim corrected. A trim
+   that holds after routing must change only short nets: cells at the spine's root, whose nets
+   lie within a few um, and cells on the 11 to 24 um stubs between the leaf taps and the
+   partition pins. Measured on the frozen build, a buffer inserted in a stub adds 0.090 ns
+   (``sg13g2_buf_16``) to 0.301 ns (``sg13g2_buf_2``) at the pin, and a buffer input hung on a
+   stub as a load adds 0.002 to 0.012 ns; the steps between the sizes are too coarse on their
+   own, so such a trim needs both.
+2. The kit-update ECO round times the clock 0.07 to 0.08 ns later than the clock report does on
+   the same build (top registers' mean 5.143 ns in the round before its repair, 5.072 ns flat
+   from sign-off's extraction), while the frozen round agrees within 0.005 ns (5.061 against
+   5.066 ns). The trim therefore centred the ECO build's offsets on the round's timing and left
+   them 0.05 ns early in sign-off's. Both use the updated Liberty's tables for the clock buffers
+   (``sg13g2_buf_16`` is the same in both files) and the updated extraction rules; the cause was
+   not traced.
+3. The resizer's repair report counts antenna diodes as fanout (``fanout16198`` in the ECO
+   build, 8 gates and 2 diodes); sign-off does not (``electrical`` passed, "antenna diodes count
+   as capacitance, and not as fanout").
