@@ -26,12 +26,15 @@ gds   = "build/das_group_eco/results/ihp-sg13g2/das_group/base/6_final.gds"
 # Corners of the updated kit
 # ----------------------------------------------------------------------------
 # Liberty without the banned cells and extraction rules with the raised wire
-# capacitance, both from make kit_update
+# capacitance, both from make kit_update. Sign-off takes a corner's own rules
+# as they are, without the maximum and minimum RC factors (1.12 and 0.88) that
+# it puts on the kit's rules (the C_UNIT of its SPEF): the slow and fast
+# corners read rules with those factors on top of the update's.
 
 [[corner]]
 name = "slow_1p08V_125C"
 lib  = "build/kit_update/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-rcx  = "build/kit_update/rcx_patterns.rules"
+rcx  = "build/kit_update/rcx_patterns_max.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -41,7 +44,7 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 [[corner]]
 name = "fast_1p32V_m40C"
 lib  = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-rcx  = "build/kit_update/rcx_patterns.rules"
+rcx  = "build/kit_update/rcx_patterns_min.rules"
 
 # ----------------------------------------------------------------------------
 # Frozen build

@@ -20,8 +20,15 @@ KIT_UPDATE_BUFFER  := sg13g2_buf_2
 # Standard-cell corners of the flow and of sign-off
 KIT_UPDATE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
+# Sign-off times the frozen builds at 1.12 (slow) and 0.88 (fast) times the
+# capacitance that the kit's rules extract (the C_UNIT of its SPEF), but takes
+# a variant's own rules as they are at every corner. The variant gives the
+# slow and fast corners rules of their own with those factors on top of the
+# update's (signoff/das_*_eco.toml names them).
+KIT_UPDATE_RC_CORNERS := max=1.12 min=0.88
+
 KIT_UPDATE_ARGS := --kit $(KIT) --banned "$(KIT_UPDATE_BANNED)" --factors "$(KIT_UPDATE_FACTORS)" \
-                   --wire-factor $(KIT_UPDATE_WIRE)
+                   --wire-factor $(KIT_UPDATE_WIRE) --rc-corners "$(KIT_UPDATE_RC_CORNERS)"
 KIT_UPDATE_STAMP := $(KIT_UPDATE)/dont_use.txt
 
 .PHONY: kit_update kit_update_check banned_cells

@@ -225,9 +225,9 @@ def check_settings(kit, variant, banned):
 # DIAGUNDER tables. RESOVER tables and every distance and resistance column
 # must be the kit's.
 
-def check_rules(kit, variant, layers, factors):
+def check_rules(kit, variant, layers, factors, name="rcx_patterns.rules"):
     kit_lines = open(os.path.join(kit, "rcx_patterns.rules")).read().splitlines()
-    path = os.path.join(variant, "rcx_patterns.rules")
+    path = os.path.join(variant, name)
     if not os.path.isfile(path):
         problem("rcx", f"rcx: {path} is missing")
         return
@@ -300,7 +300,7 @@ def check_rules(kit, variant, layers, factors):
             problem("rcx", f"{where}: width {kit_line.split()[-1]} is not that of {names[level]}"
                            f" ({widths[level]})")
 
-    print("Extraction rules (rcx_patterns.rules)")
+    print(f"Extraction rules ({name})")
     print(f"  {'model':5} {'layer':10} {'factor':>6} {'entries':>7} {'lowest':>8} {'highest':>8}"
           f" {'kept':>5}  result")
     for (model, level), entry in sorted(summary.items(), key=lambda item: (item[0][0], item[0][1])):
@@ -372,6 +372,9 @@ def main():
     parser.add_argument("--factors", required=True)
     parser.add_argument("--wire-factor", type=float, required=True)
     parser.add_argument("--corners", required=True)
+    parser.add_argument("--rc-corners", default="",
+                        help="NAME=SCALE pairs: rcx_patterns_NAME.rules must be the kit's rules "
+                             "with the factors times SCALE")
     arguments = parser.parse_args()
 
     kit = os.path.realpath(arguments.kit)
@@ -403,6 +406,11 @@ def main():
         check_settings(kit, variant, banned)
         if kit_data and not missing:
             check_rules(kit, variant, kit_data["layer"], factors)
+            for item in arguments.rc_corners.split():
+                name, _, scale = item.partition("=")
+                check_rules(kit, variant, kit_data["layer"],
+                            {layer: factor * float(scale) for layer, factor in factors.items()},
+                            f"rcx_patterns_{name}.rules")
             if data:
                 check_layer_rc(kit_data, data, factors, arguments.wire_factor)
 
