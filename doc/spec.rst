@@ -393,8 +393,23 @@ builder, whose own balancing delay chain would have to be cut back after the fac
 spine is placed by the flow. In the sign-off run of release 1.1 (``runs/signoff_run_1_1.rst``) the
 partitions' registers arrive -0.024 to +0.040 ns (slow) and -0.006 to +0.024 ns (fast) from the
 top's mean, within budget, but the partition pins lie 0.060 ns apart at the slow corner, over
-their 0.05 ns budget, and in the ECO build u_group2 arrives +0.055 ns after the top at the fast
-corner.
+their 0.05 ns budget. Its ECO build, reported at maximum and minimum RC (see Timing correlation),
+puts u_group2 +0.065 ns after the top at the slow corner, also over budget.
+
+The pin spread comes from routing (``runs/clock_trim_trial.rst``): the tree builder buffers the
+spine's nets again, with near mirror-image chains, and the east half arrives later in small steps,
+most of them along wires of equal length on the same layer whose coupling differs (0.023 and
+0.033 ns on the two 550 um Metal3 branches). The estimates before routing see two equal halves.
+The trial ``TOP_CLOCK_TRIM=1`` therefore trims the spine after routing, in the ECO round, by
+resizing the buffers that drive only the spine against the extracted arrivals, and it counts each
+partition's insertion delay at its pin's slew, which the ideal port leaves out (0.024 ns at the
+slow corner). Its ECO build meets every clock budget (pins 0.017 ns apart, offsets -0.014 to
+0.000 ns slow, -0.018 to -0.009 ns fast), but at the frozen top the resized buffers' long nets,
+routed again, moved the pins by up to 0.036 ns and left them 0.051 ns apart. A trim that holds
+after routing must change only short nets: the cells at the spine's root and the stubs between
+the leaf taps and the partition pins. The trial's second form does so, with a trim buffer in each
+stub and the root delay buffers taken out or resized; it balanced the pins to 0.011 ns before
+routing, and its repair phase has not yet completed (``runs/clock_trim_trial.rst``).
 
 Timing correlation
 ------------------
@@ -413,6 +428,15 @@ global route estimates       0.3 ns        0.055 ns less slow setup after detail
 ============================ ============= ====================================================
 
 Both stages repair hold with a margin of 0.05 ns.
+
+The kit-update ECO builds are signed off at the update's extraction rules. Sign-off puts its
+maximum and minimum RC factors (1.12 and 0.88 on every capacitance) on an extraction with the
+kit's rules, but takes a corner's own rules as they are, so until commit 399536b both ECO builds
+were timed at the update's nominal capacitance at every corner, 0.08 ns earlier on the top's
+clock at the slow corner than the ECO round, which scales by corner. The variant platform now
+gives the slow and fast corners rules with the two factors on top of the update's
+(``flow/eco/kit_update.py --rc-corners``), and sign-off's ECO extraction equals the round's. The
+ECO figures of releases 1.0 and 1.1 were measured before that change.
 
 The ECO round extracts with the kit's rules and scales capacitance by 1.12 (slow) and 0.88 (fast),
 as sign-off does. Read before its constraints, the extraction gives the port budgets the same

@@ -50,6 +50,8 @@ das_group     7d7b182  sign-off      +0.261    0.000     +0.041   0         0   
 das_top       7d7b182  sign-off      +0.239    0.000     +0.039   0         0     558,429       `signoff_run_1_1`_
 das_group-eco 7d7b182  sign-off      +0.291    0.000     +0.042   0         0     359,410       `signoff_run_1_1`_
 das_top-eco   7d7b182  sign-off      +0.504    0.000     +0.013   0         0     569,820       `signoff_run_1_1`_
+das_top       1424343  sign-off tmg  +0.303    0.000     +0.036   0         n/a   558,291       `clock_trim_trial`_
+das_top-eco   1424343  ECO round     +0.148    0.000     +0.026   0         0     n/a           `clock_trim_trial`_
 ============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
@@ -79,6 +81,7 @@ hold figure is before any repair.
 .. _strip_study: top_strip_study.rst
 .. _top_flow_trial: top_flow_trial.rst
 .. _signoff_run_1_1: signoff_run_1_1.rst
+.. _clock_trim_trial: clock_trim_trial.rst
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst

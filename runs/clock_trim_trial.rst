@@ -10,12 +10,15 @@ Summary
 Release 1.1 (``runs/signoff_run_1_1.rst``) missed two budgets of the top's clock report: the four
 partition clock pins arrived 0.060 ns apart at the slow corner (budget 0.05 ns), and in the ECO
 build u_group2's registers arrived +0.055 ns after the top's at the fast corner (budget 0.05 ns).
-This trial traced the cause of the first and tried one fix for both: the top's ECO rounds resize
-the clock spine's buffers on the extracted layout (``flow/das_top/clock_trim.tcl``), and the
-tree's root delay counts each partition's insertion delay at its pin's slew
-(``flow/das_top/clock_offset.tcl``). It is behind the make variable ``TOP_CLOCK_TRIM=1``, off by
-default. It did not meet the budgets once the resized buffers' nets were routed again, so it
-stays a trial; the figures are below.
+This trial traced the cause of the first and tried two fixes for both, behind the make variable
+``TOP_CLOCK_TRIM=1``, off by default; in both the tree's root delay counts each partition's
+insertion delay at its pin's slew (``flow/das_top/clock_offset.tcl``). The first (commit 1424343)
+resized the clock spine's buffers in the top's ECO rounds: at the frozen top it left the pins
+0.051 ns apart (budget 0.05 ns) once the resized buffers' nets were routed again, and its ECO
+build meets every budget once sign-off times it at maximum and minimum RC (finding 2). The
+second (the code on main) changes only short nets; it balanced the pins to 0.011 ns before
+routing, but its repair phase stopped with RSZ-0074 on an unrelated net, so it has no routed
+result. The figures are below.
 
 Cause of the pin spread
 =======================
@@ -43,8 +46,8 @@ and take 0.023 and 0.033 ns, so their coupling differs; one east leaf net
 of the routing layers. None of this is visible before routing, where the estimates see two equal
 halves.
 
-Method
-======
+Method of the first attempt
+===========================
 
 - ``scripts/clock_report.tcl`` with ``--ideal-port`` gives the partition registers' mean on
   ``clk_core`` also at a port slew of 0.1 ns (2.297 ns against 2.246 ns ideal at the slow corner,
@@ -59,8 +62,8 @@ Method
   resized buffers as resized cells, so their nets are routed again with the repair's. (In the
   repair session itself the edits stopped the resizer with EST-0104.)
 
-Runs
-====
+Runs of the first attempt
+=========================
 
 - Reproduction on release 1.1's routed top (``5_route_drt.odb`` of the run of commit 7d7b182),
   the ECO round alone: four buffers resized, pin spread 0.060 to 0.032 ns (slow) by the round's
@@ -93,11 +96,44 @@ setup / hold after the ECO round, round's    +0.303 / +0.036 ns    +0.148 / +0.0
 The clock reports were run with ``scripts/clock_report.sh das_top`` on the build's final
 databases, with sign-off's extraction of each top (``signoff run signoff/das_top.toml`` in full
 for das_top, ``--only parasitics`` for das_top-eco) and release 1.1's partition reports and
-sign-off parasitics, whose partition layouts are the same bytes. The frozen top's sign-off run
+sign-off parasitics, whose partition layouts are the same bytes. The das_top-eco figures in the
+table are at the update's nominal capacitance, as sign-off extracted the ECO builds until commit
+399536b (finding 2); at maximum and minimum RC the same build passes. The frozen top's sign-off run
 in that folder gave setup +0.303 ns and hold +0.036 ns; it failed ``levels``, ``lvs`` and
 ``drc`` because the partition's sign-off folder had been copied from release 1.1's run, whose GDS
 differs from the rebuilt one in its date stamp, so those three verdicts and its power figure
 (without the partition's run) say nothing about the layout.
+
+Second attempt: stubs and root only
+===================================
+
+``flow/das_top/clock_trim.tcl`` was then rewritten to change only short nets (finding 1 below):
+a trim buffer in each stub between a leaf tap and its partition pin, of ``sg13g2_buf_16``,
+``_8`` or ``_4`` per pin (the pin's antenna diode moves with the pin to the buffer's output), and
+at the spine's root the delay buffers of the tree stage, of which all but the first may be taken
+out and the last one kept may take another size. Each pin's size and each root option are timed
+one at a time, every combination is scored by their sums, the eight best are built and timed,
+and the best of those is kept and polished one size at a time. Taken out, a buffer loads nothing
+while the others are timed; with the first buffer's input net reconnected, that net lost its
+extracted wire and the sums missed by up to 0.015 ns, so the first buffer always stays.
+
+On the routed top of the build above (``5_route_drt.odb``, its round's extraction), in the edit
+phase: the four trim buffers at ``sg13g2_buf_16`` put the partitions +0.030 to +0.070 ns (slow)
+and +0.020 to +0.043 ns (fast) late; the choice keeps two of the three root buffers, the second
+as ``sg13g2_buf_8``, with ``sg13g2_buf_8`` in front of u_group0 and u_group1 and
+``sg13g2_buf_16`` in front of u_group2 and u_group3. Timed as built: pins 0.011 ns (slow) and
+0.013 ns (fast) apart, offsets -0.030 to -0.009 ns (slow) and -0.011 to -0.002 ns (fast); the
+sums had predicted the same to 0.001 ns. The worst figure is set by the two corners: the
+partitions lie later at the slow corner than at the fast one against the top's registers, by
+more than any root step moves them apart.
+
+The repair phase on that edited database stopped in its first ``repair_design`` with
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place10795/X' and net
+'net10794' ... found route to 1 pins, expected 3``, on a net 200 um from any edited cell, as an
+earlier form of the edit phase did that took the wires off the edited nets, while the first
+attempt's edits (sizes only) and the unedited round route that net without complaint. The
+global route of that net lost two of its three pins once other nets had changed; the cause was
+not found, so the second attempt has no routed result, and ``TOP_CLOCK_TRIM=1`` stops there.
 
 Findings
 ========
@@ -111,13 +147,21 @@ Findings
    (``sg13g2_buf_16``) to 0.301 ns (``sg13g2_buf_2``) at the pin, and a buffer input hung on a
    stub as a load adds 0.002 to 0.012 ns; the steps between the sizes are too coarse on their
    own, so such a trim needs both.
-2. The kit-update ECO round times the clock 0.07 to 0.08 ns later than the clock report does on
-   the same build (top registers' mean 5.143 ns in the round before its repair, 5.072 ns flat
-   from sign-off's extraction), while the frozen round agrees within 0.005 ns (5.061 against
-   5.066 ns). The trim therefore centred the ECO build's offsets on the round's timing and left
-   them 0.05 ns early in sign-off's. Both use the updated Liberty's tables for the clock buffers
-   (``sg13g2_buf_16`` is the same in both files) and the updated extraction rules; the cause was
-   not traced.
+2. The kit-update ECO round timed the clock 0.07 to 0.08 ns later at the slow corner than the
+   clock report did on the same build (top registers' mean 5.152 ns against 5.072 ns, the same
+   session read once with each SPEF), while the frozen round and report agree to the ps. The
+   cause is sign-off's configuration of the ECO builds: sign-off scales an extraction with the
+   kit's rules to maximum and minimum RC (``*C_UNIT 1.12 PF`` and ``0.88 PF`` in its SPEF), but
+   takes a corner's own rules as they are (its note: "rcx_patterns.rules as given"), so both ECO
+   builds were timed at the update's nominal capacitance at every corner (``*C_UNIT 1 PF``), in
+   release 1.0 and 1.1 alike. Commit 399536b gives the slow and fast corners of the variant rules
+   of their own, 1.12 and 0.88 times the update's (``kit_update.py --rc-corners``, checked by
+   ``kit_update_check.py``); sign-off's ECO extraction then equals the ECO round's to the last
+   digit (a clock net's total capacitance 0.0600138 pF in both). With those corners the clock
+   report of this trial's ECO build passes: pins 0.017 ns (slow) and 0.010 ns (fast) apart,
+   offsets -0.014 to 0.000 ns (slow) and -0.018 to -0.009 ns (fast). Release 1.1's own ECO build,
+   reported the same way, misses at the slow corner (u_group2 +0.065 ns; pins 0.032 ns apart;
+   fast +0.011 to +0.028 ns).
 3. The resizer's repair report counts antenna diodes as fanout (``fanout16198`` in the ECO
    build, 8 gates and 2 diodes); sign-off does not (``electrical`` passed, "antenna diodes count
    as capacitance, and not as fanout").

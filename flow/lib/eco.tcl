@@ -95,6 +95,28 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# Signal nets, and a net's pins by instance and pin name
+proc signal_nets {} {
+  lmap net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }
+}
+
+proc net_pins {net} {
+  lsort [lmap pin [$net getITerms] {
+    string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]
+  }]
+}
+
+proc net_snapshot {} {
+  set connections [dict create]
+  foreach net [signal_nets] {
+    dict set connections [$net getName] [net_pins $net]
+  }
+  return $connections
+}
+
 # Cells as they stand: master, location and orientation by name
 proc cell_snapshot {} {
   set cells [dict create]
@@ -125,22 +147,40 @@ proc legalize {cells} {
 
 # Level's own edits
 # The edit phase times the routed database with its extraction, sources
-# ECO_PRE_REPAIR_TCL and legalizes the cells that it resized. The repair
-# phase starts from the edited database and counts each edited cell as
-# resized, so that its nets keep their wires until the repair's own changes
-# are routed, as a cell that the repair resizes does. In the repair session
-# itself, the estimator kept the edited nets as changed and the repair stopped
-# with EST-0104 (inconsistent parasitics state).
+# ECO_PRE_REPAIR_TCL and legalizes the cells that it added or resized. It
+# lists the cells and nets that it changed with their state before
+# (edited_cells.txt, edited_nets.txt; "new" for an added one). The repair
+# phase starts from the edited database and takes that state as its own
+# before, so that the edited nets keep their wires until the repair's own
+# changes are routed, as a cell that the repair resizes does. In the repair
+# session itself, the estimator kept the edited nets as changed and the
+# repair stopped with EST-0104 (inconsistent parasitics state).
 if {$::env(ECO_PHASE) eq "edit"} {
   remove_fillers
   set cells [cell_snapshot]
+  set connections [net_snapshot]
   source $::env(ECO_PRE_REPAIR_TCL)
   legalize $cells
+  set now [cell_snapshot]
   set edited [open $::env(ECO_OUTPUT_DIR)/edited_cells.txt w]
   dict for {name cell} $cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || $cell ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {![dict exists $now $name] || [dict get $now $name] ne $cell} {
       puts $edited [list $name {*}$cell]
+    }
+  }
+  dict for {name cell} $now {
+    if {![dict exists $cells $name]} {
+      puts $edited [list $name new]
+    }
+  }
+  close $edited
+  set now [net_snapshot]
+  set edited [open $::env(ECO_OUTPUT_DIR)/edited_nets.txt w]
+  dict for {name pins} $now {
+    if {![dict exists $connections $name]} {
+      puts $edited [list $name new]
+    } elseif {[dict get $connections $name] ne $pins} {
+      puts $edited [list $name [dict get $connections $name]]
     }
   }
   close $edited
@@ -203,18 +243,6 @@ read_parasitics before
 report_round before
 
 # Cells and connections as routed
-proc signal_nets {} {
-  lmap net [$::block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set net
-  }
-}
-
-proc net_pins {net} {
-  lsort [lmap pin [$net getITerms] {
-    string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]
-  }]
-}
 
 set cells [cell_snapshot]
 if {$::env(ECO_PHASE) eq "repair" && $edits} {
@@ -222,13 +250,27 @@ if {$::env(ECO_PHASE) eq "repair" && $edits} {
   set lines [lsearch -all -inline -not [split [read $edited] \n] {}]
   close $edited
   foreach line $lines {
-    dict set cells [lindex $line 0] [lrange $line 1 end]
+    if {[lindex $line 1] eq "new"} {
+      dict unset cells [lindex $line 0]
+    } else {
+      dict set cells [lindex $line 0] [lrange $line 1 end]
+    }
   }
   puts "eco: [llength $lines] cells edited before the repair"
 }
-set connections [dict create]
-foreach net [signal_nets] {
-  dict set connections [$net getName] [net_pins $net]
+set connections [net_snapshot]
+if {$::env(ECO_PHASE) eq "repair" && $edits} {
+  set edited [open $::env(ECO_OUTPUT_DIR)/edited_nets.txt]
+  set lines [lsearch -all -inline -not [split [read $edited] \n] {}]
+  close $edited
+  foreach line $lines {
+    if {[lindex $line 1] eq "new"} {
+      dict unset connections [lindex $line 0]
+    } else {
+      dict set connections [lindex $line 0] [lindex $line 1]
+    }
+  }
+  puts "eco: [llength $lines] nets edited before the repair"
 }
 
 # Extracted parasitics back

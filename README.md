@@ -30,7 +30,9 @@ record: `make -j3 signoff` from a clean checkout of commit af47011 on 2026-12-22
 ([record](runs/signoff_run.rst)). Sign-off figures come from `signoff run` on the final layouts
 (extraction at maximum RC for the slow corner, 5% derates, the setup uncertainty); the top reads
 the partition through its timing views. ECO figures are those of the kit-update ECO builds,
-timed with the updated kit at the raised wire capacitance.
+timed with the updated kit at the raised wire capacitance; until commit 399536b sign-off timed
+those at the update's nominal capacitance at every corner rather than at maximum and minimum RC
+(doc/spec.rst, Timing correlation), so the ECO figures below and under Status were measured so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,10 +63,12 @@ timed with the updated kit at the raised wire capacitance.
 ### Release 1.1
 
 Release 1.1 is the flow that main builds by default (`TOP_FLOW=1.1`), built and judged by one
-`make -j3 signoff` of commit 7d7b182 with `TOP_FLOW=1.1` on the command line, whose stage keys
-equal those of the default at the commit that made 1.1 the default
+`make -j3 signoff` of commit 7d7b182 with `TOP_FLOW=1.1` on the command line
 ([record](runs/signoff_run_1_1.rst)). That run reused the partition builds of a first attempt in
-the same folder; a clean-checkout run of the release commit has not been made yet.
+the same folder; a clean-checkout run of the release commit has not been made yet. Main's stage
+inputs have changed since (comments, the trial behind `TOP_CLOCK_TRIM`, the ECO round's edit
+phase), and at the default the top's tree stage and ECO round and the partition's ECO round,
+repeated on that run's databases, wrote databases byte for byte equal to the run's.
 
 | Build | `signoff run` | Own checks |
 |---|---|---|
@@ -85,6 +89,10 @@ at both corners (-0.024 to +0.040 ns slow, -0.006 to +0.024 ns fast), and flat t
 signed off**: the top's clock report fails on the spread of the four partition clock pins, 0.060
 ns at the slow corner against 0.05 ns (0.036 ns in release 1.0), and in the ECO build on u_group2's
 offset, +0.055 ns at the fast corner against 0.05 ns; both are listed in `signoff/pending`.
+Timed at maximum and minimum RC, as sign-off now times the ECO builds, the ECO build misses at
+the slow corner instead (u_group2 +0.065 ns). The cause of the pin spread is traced in
+[runs/clock_trim_trial.rst](runs/clock_trim_trial.rst); the trial there meets every clock budget
+in the ECO build and leaves the frozen top's pins 0.051 ns apart.
 
 ### Release 1.0
 
@@ -125,8 +133,16 @@ Main builds flow 1.1 by default. The make variable `TOP_FLOW` (Makefile) selects
 | 1.1 (default) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | `runs/signoff_run_1_1.rst` |
 | 1.0 | release 1.0, as built from commit af47011 | run of record, `runs/signoff_run.rst` |
 
+`TOP_CLOCK_TRIM=1` (with flow 1.1, off by default) is a trial: the top's ECO rounds balance the
+partition clock pins after routing with a trim buffer in each pin's stub and the spine's root
+delay (`flow/das_top/clock_trim.tcl`, in an edit phase of `flow/lib/eco.tcl`), and the tree stage
+counts each partition's insertion delay at its pin's slew. It is recorded in
+[runs/clock_trim_trial.rst](runs/clock_trim_trial.rst), has no sign-off run of its own, and as it
+stands its repair phase stops with RSZ-0074 on the trial's top (listed there).
+
 At 1.0 every stage runs release 1.0's steps. The stage inputs equal af47011's except
-`flow/lib/eco.tcl` and `flow/lib/layer_rc.tcl`, whose 1.1 steps sit behind the variable.
+`flow/lib/eco.tcl`, `flow/lib/layer_rc.tcl` and the top's clock scripts, whose 1.1 steps and
+trial sit behind the variables.
 Repeated at 1.0 with the edited file, the partition's ECO round wrote a database byte for byte
 equal to the one before; the top's was not repeated. To rebuild release 1.0 from its own files,
 check out af47011.
@@ -141,7 +157,17 @@ Metal5 capacitance closed the setup that long band nets lost after routing.
 Open points:
 
 - Partition clock pin spread in release 1.1: 0.060 ns at the slow corner against 0.05 ns, the two
-  west partitions earlier than the two east ones; the cause in the routed spine was not traced.
+  west partitions earlier than the two east ones, from the routed spine's two halves
+  ([runs/clock_trim_trial.rst](runs/clock_trim_trial.rst)). A first trial that resized spine
+  buffers after routing brought it to 0.051 ns (resizing reroutes one of each buffer's long nets,
+  which moved the pins by up to 0.036 ns). The second, on main behind `TOP_CLOCK_TRIM=1`, changes
+  only the stubs at the pins and the spine's root and balanced the pins to 0.011 ns before
+  routing, but its repair phase stopped with RSZ-0074 (a global route that lost two pins of an
+  unrelated net); not resolved.
+- Sign-off timed the kit-update ECO builds at the update's nominal capacitance at every corner
+  until commit 399536b (doc/spec.rst, Timing correlation). The record rows of the ECO builds in
+  `runs/signoff.csv` are renewed at maximum and minimum RC on release 1.1's ECO builds
+  (`runs/signoff_run_1_1.rst`); the ECO figures of the release tables are the old ones.
 - Release 1.1 has been judged by a make that reused the partition builds of a first attempt and
   set `TOP_FLOW` on the command line; a clean-checkout `make -j3 signoff` of the release commit
   is still to be made.
