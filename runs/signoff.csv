@@ -21,18 +21,18 @@ das_group-eco,bench_exchange_latency_late,45
 das_group-eco,bench_exchange_latency_max,42
 das_group-eco,bench_tx_latency_cycles,2
 das_group-eco,bench_window_cycles,37142
-das_group-eco,cell_area_um2,358946
+das_group-eco,cell_area_um2,359409
 das_group-eco,core_area_um2,1.71773e+06
 das_group-eco,die_area_um2,1.74966e+06
 das_group-eco,excepted_endpoints,0
 das_group-eco,exceptions,4
-das_group-eco,hold_slack_ns,0.042275
+das_group-eco,hold_slack_ns,0.03718
 das_group-eco,period_ns,8.695
-das_group-eco,power_mw,15.8786
-das_group-eco,setup_slack_ns,0.220933
+das_group-eco,power_mw,15.8804
+das_group-eco,setup_slack_ns,0.264538
 das_group-eco,synth_cells,20622
 das_group-eco,timed_endpoints,7604
-das_group-eco,wire_length_um,1.3232e+06
+das_group-eco,wire_length_um,1.32565e+06
 das_top,bench_depths_per_read,2
 das_top,bench_exchange_latency_late,45
 das_top,bench_exchange_latency_max,42
@@ -62,11 +62,11 @@ das_top-eco,core_area_um2,9.97833e+06
 das_top-eco,die_area_um2,9.97833e+06
 das_top-eco,excepted_endpoints,4976
 das_top-eco,exceptions,30
-das_top-eco,hold_slack_ns,0.01272
+das_top-eco,hold_slack_ns,0.033101
 das_top-eco,max_delays_ns,105.361
 das_top-eco,period_ns,8.695
 das_top-eco,power_mw,106.441
-das_top-eco,setup_slack_ns,0.503726
+das_top-eco,setup_slack_ns,0.137089
 das_top-eco,synth_cells,19055
 das_top-eco,timed_endpoints,26582
 das_top-eco,window_cycles_at_two_depths,37142

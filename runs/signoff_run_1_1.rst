@@ -119,6 +119,42 @@ ECO round             325       454     253           548
 final and GDS         64        125     81            139
 ===================== ========= ======= ============= ===========
 
+ECO builds at maximum and minimum RC
+====================================
+
+Until commit 399536b sign-off timed both ECO builds at the kit update's nominal capacitance at
+every corner (doc/spec.rst, Timing correlation), so the das_group-eco and das_top-eco figures
+above are at nominal RC. On 2026-12-23 ``signoff run signoff/das_group.toml -D variant=eco
+--record`` and then ``signoff run signoff/das_top.toml -D variant=eco --record`` were run on this
+run's ECO builds with the configuration of commit 399536b (slow corner at 1.12, fast at 0.88 times
+the update's capacitance), and the own checks of the ECO builds were repeated on their
+extraction:
+
+========================================== =========================== ===========================
+Figure                                     das_group-eco               das_top-eco
+========================================== =========================== ===========================
+verdict                                    SIGNOFF PASS, 30 checks     SIGNOFF PASS, 31 checks
+setup slack, slow (ns)                     +0.265                      +0.137
+hold slack (ns)                            +0.037                      +0.033
+``scripts/flat_timing.sh``                 (top)                       pass: setup +0.137 ns, hold
+                                                                       +0.033 ns (slow), +0.048 ns
+                                                                       (fast), across boundaries
+                                                                       +0.159 ns at least
+``scripts/clock_report.sh``                pass: register spread       FAIL: u_group2 +0.065 ns
+                                           0.332 ns slow, 0.152 fast   after the top's registers
+                                                                       (slow; budget 0.05 ns);
+                                                                       pins 0.032 ns (slow) and
+                                                                       0.014 ns (fast) apart;
+                                                                       fast offsets +0.011 to
+                                                                       +0.028 ns
+========================================== =========================== ===========================
+
+``record`` was not applicable in those runs, which wrote their figures to ``runs/signoff.csv``
+(the rows of das_group-eco and das_top-eco there are these). The layouts are this run's. Repeated
+on this run's databases at the default, the top's tree stage and ECO round (commit faed4d1) and
+the partition's ECO round (commit 1049ab7) wrote databases byte for byte equal to this run's; the
+kit-update builds themselves were not repeated.
+
 What was not run
 ================
 

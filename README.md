@@ -67,8 +67,9 @@ Release 1.1 is the flow that main builds by default (`TOP_FLOW=1.1`), built and 
 ([record](runs/signoff_run_1_1.rst)). That run reused the partition builds of a first attempt in
 the same folder; a clean-checkout run of the release commit has not been made yet. Main's stage
 inputs have changed since (comments, the trial behind `TOP_CLOCK_TRIM`, the ECO round's edit
-phase), and at the default the top's tree stage and ECO round and the partition's ECO round,
-repeated on that run's databases, wrote databases byte for byte equal to the run's.
+phase); repeated on that run's databases at the default, the top's tree stage and ECO round
+(commit faed4d1) and the partition's ECO round (commit 1049ab7) wrote databases byte for byte
+equal to the run's.
 
 | Build | `signoff run` | Own checks |
 |---|---|---|
@@ -89,8 +90,11 @@ at both corners (-0.024 to +0.040 ns slow, -0.006 to +0.024 ns fast), and flat t
 signed off**: the top's clock report fails on the spread of the four partition clock pins, 0.060
 ns at the slow corner against 0.05 ns (0.036 ns in release 1.0), and in the ECO build on u_group2's
 offset, +0.055 ns at the fast corner against 0.05 ns; both are listed in `signoff/pending`.
-Timed at maximum and minimum RC, as sign-off now times the ECO builds, the ECO build misses at
-the slow corner instead (u_group2 +0.065 ns). The cause of the pin spread is traced in
+Timed at maximum and minimum RC, as sign-off now times the ECO builds (commit 399536b), the ECO
+builds give SIGNOFF PASS with das_group-eco setup +0.265 ns and hold +0.037 ns, das_top-eco setup
++0.137 ns and hold +0.033 ns, and flat timing passes (setup +0.137 ns, hold +0.033 ns), but the
+ECO build's clock report misses at the slow corner instead (u_group2 +0.065 ns)
+([record](runs/signoff_run_1_1.rst), ECO builds at maximum and minimum RC). The cause of the pin spread is traced in
 [runs/clock_trim_trial.rst](runs/clock_trim_trial.rst); the trial there meets every clock budget
 in the ECO build and leaves the frozen top's pins 0.051 ns apart.
 
@@ -167,7 +171,7 @@ Open points:
 - Sign-off timed the kit-update ECO builds at the update's nominal capacitance at every corner
   until commit 399536b (doc/spec.rst, Timing correlation). The record rows of the ECO builds in
   `runs/signoff.csv` are renewed at maximum and minimum RC on release 1.1's ECO builds
-  (`runs/signoff_run_1_1.rst`); the ECO figures of the release tables are the old ones.
+  (`runs/signoff_run_1_1.rst`); the ECO figures of the two release tables are at nominal RC.
 - Release 1.1 has been judged by a make that reused the partition builds of a first attempt and
   set `TOP_FLOW` on the command line; a clean-checkout `make -j3 signoff` of the release commit
   is still to be made.
