@@ -134,6 +134,12 @@ earlier form of the edit phase did that took the wires off the edited nets, whil
 attempt's edits (sizes only) and the unedited round route that net without complaint. The
 global route of that net lost two of its three pins once other nets had changed; the cause was
 not found, so the second attempt has no routed result, and ``TOP_CLOCK_TRIM=1`` stops there.
+Three edit phases bear on it: sizes only, every net keeping its wire, went through; the same
+sizes with the wires taken off the seven edited nets stopped there; and the four trim buffers
+alone, at ``sg13g2_buf_16`` with the root as it was (so four new nets without wires), stopped
+there too. So the stop follows nets without wires in the database that the repair starts from,
+not the trim's choice. Routing the edited nets in the edit phase, and extracting the edited
+database again before the repair, is the next step; it was not tried.
 
 Findings
 ========
