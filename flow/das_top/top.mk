@@ -188,7 +188,7 @@ $(TOP_DRT): | $(TOP_ROUTE)
 # Timing repair on the routed database, rerouting the touched nets
 $(TOP_ECO): | $(TOP_DRT) $(TOP_CLOCK_REPORT)
 	@mkdir -p $(TOP_REPORTS)/eco
-	SECONDS=0; $(foreach phase,extract $(if $(TOP_TRIM_INPUTS),edit) repair,\
+	SECONDS=0; $(foreach phase,extract $(if $(TOP_TRIM_INPUTS),edit reextract) repair,\
 	  ECO_PHASE=$(phase) ECO_INPUT=$(TOP_RESULTS)/5_route_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	  $(call top_trim,$(TOP_CLOCK_REPORT)) \
 	  ECO_OUTPUT_DIR=$(TOP_REPORTS)/eco ECO_LIBERTY_SLOW="$(TOP_LIBERTY_slow)" \

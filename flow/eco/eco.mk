@@ -228,7 +228,7 @@ $(ECO_TOP_SWAP): | $(TOP_RESULTS)/6_final.odb $(ECO_GROUP_VIEW) $(KIT_UPDATE_STA
 
 # Repair round at the raised wire capacitance
 $(ECO_TOP_REPAIR): | $(ECO_TOP_SWAP) $(if $(TOP_TRIM_INPUTS),$(ECO_GROUP_CLOCK_REPORT))
-	SECONDS=0; $(foreach phase,extract $(if $(TOP_TRIM_INPUTS),edit) repair,\
+	SECONDS=0; $(foreach phase,extract $(if $(TOP_TRIM_INPUTS),edit reextract) repair,\
 	  ECO_PHASE=$(phase) ECO_INPUT=$(ECO_TOP_RESULTS)/5_route_swapped.odb \
 	  $(call top_trim,$(ECO_GROUP_CLOCK_REPORT)) \
 	  ECO_OUTPUT=$(ECO_TOP_RESULTS)/5_route.odb ECO_OUTPUT_DIR=$(ECO_TOP_REPORTS)/eco \

@@ -11,7 +11,7 @@
 # makes them in a phase of its own, between the extraction and the repair,
 # and the repair starts from the edited database.
 set edits [expr {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""}]
-if {$::env(ECO_PHASE) eq "repair" && $edits} {
+if {$::env(ECO_PHASE) in {reextract repair} && $edits} {
   read_db $::env(ECO_OUTPUT_DIR)/edited.odb
 } else {
   read_db $::env(ECO_INPUT)
@@ -75,7 +75,7 @@ proc read_parasitics {label} {
   }
 }
 
-if {$::env(ECO_PHASE) eq "extract"} {
+if {$::env(ECO_PHASE) in {extract reextract}} {
   write_parasitics before
   exit
 }
@@ -145,16 +145,50 @@ proc legalize {cells} {
   check_placement -verbose
 }
 
+# Detailed route
+# The router can stop with DRT-1231 on a pin with no access point, on a net
+# that the repair did not touch. That net loses its wires too, and the
+# router runs again.
+set route_args [list -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(ECO_OUTPUT_DIR)/eco_route_drc.rpt]
+
+proc route {} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable log [list detailed_route {*}$::route_args]} message]} {
+      set ::route_violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt > 3 || ![llength $pins]} {
+      error $message
+    }
+    foreach {- name} $pins {
+      set split [string last / $name]
+      set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
+      set term [string range $name [expr {$split + 1}] end]
+      if {$inst ne "NULL"} {
+        set net [[$inst findITerm $term] getNet]
+      } else {
+        set net [[$::block findBTerm $term] getNet]
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: net [$net getName] rerouted after DRT-1231 at $name"
+    }
+  }
+}
+
 # Level's own edits
 # The edit phase times the routed database with its extraction, sources
-# ECO_PRE_REPAIR_TCL and legalizes the cells that it added or resized. It
-# lists the cells and nets that it changed with their state before
-# (edited_cells.txt, edited_nets.txt; "new" for an added one). The repair
-# phase starts from the edited database and takes that state as its own
-# before, so that the edited nets keep their wires until the repair's own
-# changes are routed, as a cell that the repair resizes does. In the repair
-# session itself, the estimator kept the edited nets as changed and the
-# repair stopped with EST-0104 (inconsistent parasitics state).
+# ECO_PRE_REPAIR_TCL, legalizes the cells that it added or resized, takes
+# the wires off every net whose pins or cells changed and routes them again,
+# globally and in detail. The reextract phase extracts the edited database
+# in a session of its own, and the repair phase starts from it. Two other
+# ways stopped the repair: edits in the repair session itself (EST-0104,
+# inconsistent parasitics state), and a repair started from a database with
+# nets that had no wires (RSZ-0074, a global route tree that missed pins of
+# an untouched net).
 if {$::env(ECO_PHASE) eq "edit"} {
   remove_fillers
   set cells [cell_snapshot]
@@ -162,28 +196,34 @@ if {$::env(ECO_PHASE) eq "edit"} {
   source $::env(ECO_PRE_REPAIR_TCL)
   legalize $cells
   set now [cell_snapshot]
-  set edited [open $::env(ECO_OUTPUT_DIR)/edited_cells.txt w]
-  dict for {name cell} $cells {
-    if {![dict exists $now $name] || [dict get $now $name] ne $cell} {
-      puts $edited [list $name {*}$cell]
-    }
-  }
+  set changed [dict create]
   dict for {name cell} $now {
-    if {![dict exists $cells $name]} {
-      puts $edited [list $name new]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne $cell} {
+      dict set changed $name 1
     }
   }
-  close $edited
-  set now [net_snapshot]
-  set edited [open $::env(ECO_OUTPUT_DIR)/edited_nets.txt w]
-  dict for {name pins} $now {
-    if {![dict exists $connections $name]} {
-      puts $edited [list $name new]
-    } elseif {[dict get $connections $name] ne $pins} {
-      puts $edited [list $name [dict get $connections $name]]
+  set rerouted 0
+  foreach net [signal_nets] {
+    set name [$net getName]
+    set pins [net_pins $net]
+    set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne $pins}]
+    foreach pin $pins {
+      if {[dict exists $changed [file dirname $pin]]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      incr rerouted
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  close $edited
+  puts "eco: edits changed [dict size $changed] cells, $rerouted nets routed again"
+  global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_OUTPUT_DIR)/edit_congestion.rpt
+  set route_violations unknown
+  route
+  puts "eco: edits routed, route violations $route_violations"
   write_db $::env(ECO_OUTPUT_DIR)/edited.odb
   exit
 }
@@ -245,33 +285,7 @@ report_round before
 # Cells and connections as routed
 
 set cells [cell_snapshot]
-if {$::env(ECO_PHASE) eq "repair" && $edits} {
-  set edited [open $::env(ECO_OUTPUT_DIR)/edited_cells.txt]
-  set lines [lsearch -all -inline -not [split [read $edited] \n] {}]
-  close $edited
-  foreach line $lines {
-    if {[lindex $line 1] eq "new"} {
-      dict unset cells [lindex $line 0]
-    } else {
-      dict set cells [lindex $line 0] [lrange $line 1 end]
-    }
-  }
-  puts "eco: [llength $lines] cells edited before the repair"
-}
 set connections [net_snapshot]
-if {$::env(ECO_PHASE) eq "repair" && $edits} {
-  set edited [open $::env(ECO_OUTPUT_DIR)/edited_nets.txt]
-  set lines [lsearch -all -inline -not [split [read $edited] \n] {}]
-  close $edited
-  foreach line $lines {
-    if {[lindex $line 1] eq "new"} {
-      dict unset connections [lindex $line 0]
-    } else {
-      dict set connections [lindex $line 0] [lindex $line 1]
-    }
-  }
-  puts "eco: [llength $lines] nets edited before the repair"
-}
 
 # Extracted parasitics back
 # The resizer estimates a resized cell's nets again from their global routes,
@@ -455,40 +469,7 @@ if {$flow_1_1} {
   global_route -end_incremental
 }
 
-# Detailed route
-# The router can stop with DRT-1231 on a pin with no access point, on a net
-# that the repair did not touch. That net loses its wires too, and the
-# router runs again.
-set route_args [list -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(ECO_OUTPUT_DIR)/eco_route_drc.rpt]
-
-proc route {} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -variable log [list detailed_route {*}$::route_args]} message]} {
-      set ::route_violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt > 3 || ![llength $pins]} {
-      error $message
-    }
-    foreach {- name} $pins {
-      set split [string last / $name]
-      set inst [$::block findInst [string range $name 0 [expr {$split - 1}]]]
-      set term [string range $name [expr {$split + 1}] end]
-      if {$inst ne "NULL"} {
-        set net [[$inst findITerm $term] getNet]
-      } else {
-        set net [[$::block findBTerm $term] getNet]
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: net [$net getName] rerouted after DRT-1231 at $name"
-    }
-  }
-}
-
+# Detailed route (proc route above)
 set route_violations unknown
 route
 
