@@ -408,8 +408,10 @@ slow corner). Its ECO build meets every clock budget (pins 0.017 ns apart, offse
 routed again, moved the pins by up to 0.036 ns and left them 0.051 ns apart. A trim that holds
 after routing must change only short nets: the cells at the spine's root and the stubs between
 the leaf taps and the partition pins. The trial's second form does so, with a trim buffer in each
-stub and the root delay buffers taken out or resized; it balanced the pins to 0.011 ns before
-routing, and its repair phase has not yet completed (``runs/clock_trim_trial.rst``).
+stub and the root delay buffers taken out or resized, and routes and extracts the edited nets
+before the repair. On the trial's frozen top the pins then lie 0.017 ns apart at both corners
+after routing, the partitions -0.027 to -0.020 ns (slow) and -0.010 to +0.006 ns (fast) from the
+top's registers, and flat timing passes (``runs/clock_trim_trial.rst``).
 
 Timing correlation
 ------------------

@@ -16,9 +16,10 @@ insertion delay at its pin's slew (``flow/das_top/clock_offset.tcl``). The first
 resized the clock spine's buffers in the top's ECO rounds: at the frozen top it left the pins
 0.051 ns apart (budget 0.05 ns) once the resized buffers' nets were routed again, and its ECO
 build meets every budget once sign-off times it at maximum and minimum RC (finding 2). The
-second (the code on main) changes only short nets; it balanced the pins to 0.011 ns before
-routing, but its repair phase stopped with RSZ-0074 on an unrelated net, so it has no routed
-result. The figures are below.
+second (the code on main) changes only short nets; its repair phase first stopped with RSZ-0074
+on an unrelated net, and with the edited nets routed and extracted before the repair (commit
+fa1b556) its frozen top meets every clock budget after routing: pins 0.017 ns apart, offsets
+-0.027 to +0.006 ns, and flat timing passes. The figures are below.
 
 Cause of the pin spread
 =======================
@@ -138,8 +139,29 @@ Three edit phases bear on it: sizes only, every net keeping its wire, went throu
 sizes with the wires taken off the seven edited nets stopped there; and the four trim buffers
 alone, at ``sg13g2_buf_16`` with the root as it was (so four new nets without wires), stopped
 there too. So the stop follows nets without wires in the database that the repair starts from,
-not the trim's choice. Routing the edited nets in the edit phase, and extracting the edited
-database again before the repair, is the next step; it was not tried.
+not the trim's choice.
+
+Commit fa1b556 therefore routes the nets that the edits changed in the edit phase itself (global
+route, then detailed route: 10 nets, no violation) and extracts the edited database in a phase of
+its own (``reextract``) before the repair, which then starts from a database whose every net is
+routed and extracted. On the same trial top the round completed: 23 cells added by the repair,
+47 nets rerouted, no route violation, setup +0.303 ns and hold +0.040 ns (fast) after it. The
+top's final database was written from it with the flow's final stage, and checked with
+sign-off's extraction (``signoff run signoff/das_top.toml --only parasitics``) and the
+partition's own sign-off run in the same folder:
+
+========================================== =================================================
+Check on the trial top (commit fa1b556)    Figure
+========================================== =================================================
+``scripts/clock_report.sh das_top``        PASS: pins 0.017 ns apart at both corners;
+                                           offsets -0.027 to -0.020 ns (slow), -0.010 to
+                                           +0.006 ns (fast)
+``scripts/flat_timing.sh``                 PASS: setup +0.303 ns; hold +0.051 ns (slow),
+                                           +0.040 ns (fast); across boundaries +0.148 ns
+========================================== =================================================
+
+The stages were run by hand on the trial folder's databases (the folder's stage keys are those of
+earlier commits), and no full ``signoff run`` was made on this top.
 
 Findings
 ========

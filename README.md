@@ -141,8 +141,9 @@ Main builds flow 1.1 by default. The make variable `TOP_FLOW` (Makefile) selects
 partition clock pins after routing with a trim buffer in each pin's stub and the spine's root
 delay (`flow/das_top/clock_trim.tcl`, in an edit phase of `flow/lib/eco.tcl`), and the tree stage
 counts each partition's insertion delay at its pin's slew. It is recorded in
-[runs/clock_trim_trial.rst](runs/clock_trim_trial.rst), has no sign-off run of its own, and as it
-stands its repair phase stops with RSZ-0074 on the trial's top (listed there).
+[runs/clock_trim_trial.rst](runs/clock_trim_trial.rst) and has no `make signoff` run of its own;
+on the trial's frozen top it met every clock budget after routing (pins 0.017 ns apart, offsets
+-0.027 to +0.006 ns) and flat timing passed.
 
 At 1.0 every stage runs release 1.0's steps. The stage inputs equal af47011's except
 `flow/lib/eco.tcl`, `flow/lib/layer_rc.tcl` and the top's clock scripts, whose 1.1 steps and
@@ -165,9 +166,9 @@ Open points:
   ([runs/clock_trim_trial.rst](runs/clock_trim_trial.rst)). A first trial that resized spine
   buffers after routing brought it to 0.051 ns (resizing reroutes one of each buffer's long nets,
   which moved the pins by up to 0.036 ns). The second, on main behind `TOP_CLOCK_TRIM=1`, changes
-  only the stubs at the pins and the spine's root and balanced the pins to 0.011 ns before
-  routing, but its repair phase stopped with RSZ-0074 (a global route that lost two pins of an
-  unrelated net); not resolved.
+  only the stubs at the pins and the spine's root: on the trial's frozen top, the pins lie 0.017
+  ns apart after routing and every offset is within budget. It enters the default only with a
+  `make signoff` run that covers it, which has not been made.
 - Sign-off timed the kit-update ECO builds at the update's nominal capacitance at every corner
   until commit 399536b (doc/spec.rst, Timing correlation). The record rows of the ECO builds in
   `runs/signoff.csv` are renewed at maximum and minimum RC on release 1.1's ECO builds
