@@ -61,13 +61,22 @@ proc trim_driver {net} {
 # Trim buffers in the stubs
 # ----------------------------------------------------------------------------
 
+# A top trimmed before (the kit-update round starts from the frozen top)
+# keeps its trim buffers, which take a size again.
 set trim_buffers {}
 foreach pin $trim_group_pins {
   set group [$trim_block findInst [get_name [get_cells -of_objects $pin]]]
   set group_pin [$group findITerm clk_core]
   set stub [$group_pin getNet]
   set tap [[trim_driver $stub] getInst]
+  if {[string match clktrim_* [$tap getName]]} {
+    lappend trim_buffers $tap
+    continue
+  }
   set name "clktrim_[llength $trim_buffers]"
+  if {[$trim_block findInst $name] ne "NULL"} {
+    error "clock_trim: $name exists but does not drive [$group getName]/clk_core"
+  }
   set buffer [odb::dbInst_create $trim_block [$trim_db findMaster [lindex $trim_pin_sizes 0]] $name]
   set net [odb::dbNet_create $trim_block "${name}_clk"]
   $net setSigType CLOCK
