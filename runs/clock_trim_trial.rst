@@ -160,8 +160,30 @@ Check on the trial top (commit fa1b556)    Figure
                                            +0.040 ns (fast); across boundaries +0.148 ns
 ========================================== =================================================
 
+The kit-update build was then made from that frozen top (swap and reroute, then the ECO round
+with the trim, commit aa22430, which keeps the trim buffers that the frozen round put in: the
+first try inserted them again and stopped on their names). The trim kept both root buffers and
+set the last back to ``sg13g2_buf_16``; the round added 20 cells, rerouted 68 nets with no
+violation, and left setup +0.178 ns and hold +0.046 ns (fast). Its clock report, with sign-off's
+extraction at maximum and minimum RC: pins 0.014 ns (slow) and 0.018 ns (fast) apart, offsets
+-0.004 to +0.008 ns (slow) and -0.007 to +0.010 ns (fast), all within budget, but the top's own
+registers spread 0.527 ns at the slow corner against 0.520 ns, which the trim does not touch.
+That spread was 0.446 ns in release 1.1's frozen top, 0.493 ns in this trial's top before its
+ECO round, 0.509 ns after the frozen round and 0.527 ns after the kit-update one; it was not
+traced.
+
+========================================== ================= =================================
+Figure (slow / fast)                       das_top (trial)   das_top-eco (trial)
+========================================== ================= =================================
+partition pins spread (ns)                 0.017 / 0.017     0.014 / 0.018
+partition offsets, slow (ns)               -0.027 to -0.020  -0.004 to +0.008
+partition offsets, fast (ns)               -0.010 to +0.006  -0.007 to +0.010
+top registers spread, slow (ns)            0.509             **0.527** (budget 0.520)
+setup / hold after the ECO round (ns)      +0.303 / +0.040   +0.178 / +0.046
+========================================== ================= =================================
+
 The stages were run by hand on the trial folder's databases (the folder's stage keys are those of
-earlier commits), and no full ``signoff run`` was made on this top.
+earlier commits), and no full ``signoff run`` was made on these tops.
 
 Findings
 ========

@@ -167,7 +167,8 @@ Open points:
   buffers after routing brought it to 0.051 ns (resizing reroutes one of each buffer's long nets,
   which moved the pins by up to 0.036 ns). The second, on main behind `TOP_CLOCK_TRIM=1`, changes
   only the stubs at the pins and the spine's root: on the trial's frozen top, the pins lie 0.017
-  ns apart after routing and every offset is within budget. It enters the default only with a
+  ns apart after routing and every offset is within budget, and in its ECO build too, where the
+  top's own registers then spread 0.527 ns at the slow corner against 0.52 ns (not traced). It enters the default only with a
   `make signoff` run that covers it, which has not been made.
 - Sign-off timed the kit-update ECO builds at the update's nominal capacitance at every corner
   until commit 399536b (doc/spec.rst, Timing correlation). The record rows of the ECO builds in
