@@ -164,12 +164,16 @@ set_max_delay 8.695 -ignore_clock_latency -from $core_payload -to [get_clocks cl
 set_false_path -hold -from $reg_payload  -to [get_clocks clk_core]
 set_false_path -hold -from $core_payload -to [get_clocks clk_reg]
 
-# The core reset also clears the acknowledge synchronizer, which is clocked by
-# clk_reg. Its release there changes no state, because the synchronizer's
-# input is low while the core is in reset, so the path from the core reset
-# synchronizer is bounded by one core period instead of a recovery check
-# against the unrelated clock, and has no removal check. In test mode the
-# reset comes from the port, whose own bound covers it.
-set ack_clear [get_pins *u_ack_sync.*/RESET_B]
+# The core reset also clears the first stage of the acknowledge synchronizer,
+# which is clocked by clk_reg. Its assertion there is asynchronous: the first
+# stage may fall at any point of a clk_reg cycle, and the second stage, which
+# only the clk_reg reset clears, retimes the fall as it retimes a falling
+# acknowledge, so no other clk_reg register sees the assertion. Its release
+# changes no state, because the first stage's input is low while the core is
+# in reset. The path from the core reset synchronizer is therefore bounded by
+# one core period instead of a recovery check against the unrelated clock,
+# and has no removal check. In test mode the reset comes from the port, whose
+# own bound covers it.
+set ack_clear [get_pins *u_ack_sync.stage1*/RESET_B]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to $ack_clear
 set_false_path -hold -from [get_clocks clk_core] -to $ack_clear

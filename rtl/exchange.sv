@@ -104,6 +104,7 @@ module exchange
   logic [LEFT_CREDIT_W-1:0]   left_credit;
   logic [QUEUE_CREDIT_W-1:0]  right_credit;
   logic [QUEUE_CREDIT_W-1:0]  beam_credit;
+  logic                       left_clear;
   logic                       arrive_now;
   logic                       arrive_next;
   logic                       right_taken;
@@ -116,13 +117,16 @@ module exchange
   // Left FIFO
   // ==========================================================================
 
-  // The FIFO is emptied whenever no window is open, so a stray word that
-  // arrives in the cycle a window ends cannot stay for the next window.
+  // The FIFO and its credits are emptied whenever no window is open, so a
+  // stray word that arrives in the cycle a window ends, or a word accepted in
+  // a window and never injected, cannot stay for the next window.
+  assign left_clear = abort | ~keep;
+
   exchange_fifo u_left_fifo (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .clear         (abort | ~keep),
+    .clear         (left_clear),
     .open_next     (open_next),
     .window_next   (window_next),
     .keep          (keep),
@@ -315,17 +319,26 @@ module exchange
   // Credits
   // ==========================================================================
 
+  // The left credit is cleared with the left FIFO, so the credits of words
+  // that a window accepted and never injected leave with them.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      left_credit  <= '0;
+      left_credit <= '0;
+    end else if (left_clear) begin
+      left_credit <= '0;
+    end else begin
+      left_credit <= left_credit + LEFT_CREDIT_W'(arrive_now) + LEFT_CREDIT_W'(arrive_next) - LEFT_CREDIT_W'(go & want_inject);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       right_credit <= QUEUE_CREDIT_W'(QUEUE_CAPACITY);
       beam_credit  <= QUEUE_CREDIT_W'(QUEUE_CAPACITY);
     end else if (abort) begin
-      left_credit  <= '0;
       right_credit <= QUEUE_CREDIT_W'(QUEUE_CAPACITY);
       beam_credit  <= QUEUE_CREDIT_W'(QUEUE_CAPACITY);
     end else begin
-      left_credit  <= left_credit + LEFT_CREDIT_W'(arrive_now) + LEFT_CREDIT_W'(arrive_next) - LEFT_CREDIT_W'(go & want_inject);
       right_credit <= right_credit + QUEUE_CREDIT_W'(right_taken) - QUEUE_CREDIT_W'(go & want_right);
       beam_credit  <= beam_credit + QUEUE_CREDIT_W'(beam_taken) - QUEUE_CREDIT_W'(go & want_beam);
     end

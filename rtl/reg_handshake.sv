@@ -64,8 +64,11 @@ module reg_handshake
     end
   end
 
-  // Request and acknowledge. The request falls only while the core acknowledges, so a core
-  // reset that clears the acknowledge leaves the request up until it is served once more.
+  // Request and acknowledge. The request falls as its acknowledge rises, so an access that
+  // has been acknowledged is never served again, also when a core reset withdraws the
+  // synchronized acknowledge before reg_req falls. A core reset before that edge leaves the
+  // request up, and the core serves it once more after the reset. A request that reg_req
+  // leaves before its acknowledge falls once the core acknowledges.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       request <= 1'b0;
@@ -73,7 +76,7 @@ module reg_handshake
     end else begin
       if (start) begin
         request <= 1'b1;
-      end else if (!req_port && core_ack_sync) begin
+      end else if (ack_rise || (!req_port && core_ack_sync)) begin
         request <= 1'b0;
       end
 

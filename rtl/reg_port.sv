@@ -86,16 +86,21 @@ module reg_port
   );
 
   // Acknowledge into clk_reg
-  // A core reset clears this synchronizer at once, so the handshake never
-  // takes an acknowledge that the reset has already withdrawn. Its inputs are
-  // low when the core reset is released, so the release changes no state.
+  // A core reset clears the synchronizer's first stage at once, so the
+  // handshake never takes an acknowledge that the reset withdrew before the
+  // first stage passed it on. The second stage is cleared by the clk_reg reset
+  // alone and retimes the withdrawal, so the assertion of the core reset
+  // reaches clk_reg state only through a synchronizer stage. The first stage's
+  // input, the core's acknowledge, is low while the core is in reset, so the
+  // release changes no state.
   assign ack_sync_rst_n = rst_reg_n & rst_core_n;
 
-  sync_2ff u_ack_sync (
-    .clk      (clk_reg),
-    .rst_n    (ack_sync_rst_n),
-    .async_in (core_ack),
-    .sync_out (core_ack_sync)
+  sync_2ff_clear_first u_ack_sync (
+    .clk         (clk_reg),
+    .rst_n       (rst_reg_n),
+    .first_rst_n (ack_sync_rst_n),
+    .async_in    (core_ack),
+    .sync_out    (core_ack_sync)
   );
 
   // Register file

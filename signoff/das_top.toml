@@ -93,7 +93,7 @@ reason = "address, data and direction held while the synchronized request is hig
 scheme = "reset"
 from   = ["u_core_reset.stage2"]
 modes  = ["func"]
-reason = "the core reset also clears the acknowledge synchronizer on clk_reg; its release there changes no state, because the synchronizer's input, the core's acknowledge, is low while the core is in reset"
+reason = "the core reset also clears the first stage of the acknowledge synchronizer on clk_reg; its assertion, asynchronous to clk_reg, reaches no other clk_reg register except through the second stage, which only the clk_reg reset clears and which retimes the first stage's fall as it retimes a falling acknowledge; its release changes no state, because the first stage's input, the core's acknowledge, is low while the core is in reset"
 
 [[crossing]]
 scheme = "reset"

@@ -230,7 +230,9 @@ if {$::env(ECO_PHASE) eq "edit"} {
 
 # Estimates for new and changed nets
 # The resizer estimates each net that it changes from its global route, with
-# the kit's layer capacitance scaled by corner as the extraction is.
+# the kit's layer capacitance scaled by corner as the extraction is. A layer
+# whose values layer_rc.tcl has set per corner (Metal5 in flow 1.1) holds
+# corner values already and is not scaled again.
 set layer_cap [dict create]
 foreach {corner scale} $cap_scale {
   set scene [sta::find_scene $corner]
@@ -244,12 +246,18 @@ proc scale_estimates {factor} {
     set scene [sta::find_scene $corner]
     dict for {level cap} [dict get $::layer_cap $corner] {
       set layer [$::tech findRoutingLayer $level]
+      set layer_scale [expr {[$layer getName] in $::layer_rc_corner_layers ? 1.0 : $scale}]
       est::set_layer_rc_cmd $layer $scene [est::layer_resistance $layer $scene] \
-        [expr {$cap * $scale * $factor}]
+        [expr {$cap * $layer_scale * $factor}]
     }
   }
 }
 scale_estimates 1.0
+foreach corner {slow fast} {
+  set metal5 [$tech findLayer Metal5]
+  puts [format "eco: %s estimates Metal5 %.4g pF/um" $corner \
+    [est::layer_capacitance $metal5 [sta::find_scene $corner]]]
+}
 
 proc report_round {label} {
   foreach corner {slow fast} {

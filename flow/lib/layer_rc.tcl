@@ -33,15 +33,32 @@ foreach name {TopMetal1 TopMetal2} {
 # sign-off's, Metal5 carries 0.206 fF/um at the slow corner (maximum RC) and
 # 0.162 fF/um at the fast corner, so long nets in the band were estimated at
 # up to 2.5 times too little and lost 0.3 to 1.0 ns of setup once routed.
-# A session without the two corners takes the slow value.
+# The fit was made on the frozen kit, whose file gives Metal5 8.57431e-05
+# pF/um. A platform that raises Metal5's capacitance, as the kit update does by
+# 10%, raises the fitted values by the same ratio; on the frozen kit the ratio
+# is exactly 1. The values are corner values already, so a script that scales
+# the estimates by corner leaves the layers in layer_rc_corner_layers as they
+# are. A session without the two corners takes the slow value.
+set ::layer_rc_corner_layers {}
 if {[info exists ::env(TOP_FLOW)] && $::env(TOP_FLOW) eq "1.1"} {
-  set metal5 {slow 2.06e-4 fast 1.62e-4}
+  set fitted_on 8.57431e-05
+  set platform_metal5 ""
+  foreach line [split $rc_text \n] {
+    regexp -- {^\s*set_layer_rc\s+-layer\s+Metal5\s.*-capacitance\s+(\S+)} $line - platform_metal5
+  }
+  if {![string is double -strict $platform_metal5]} {
+    error "layer_rc: no Metal5 capacitance in $rc_file"
+  }
+  set ratio [expr {$platform_metal5 / $fitted_on}]
+  set metal5 [dict create slow [expr {2.06e-4 * $ratio}] fast [expr {1.62e-4 * $ratio}]]
   if {[sta::find_scene slow] ne "NULL" && [sta::find_scene fast] ne "NULL"} {
     dict for {corner capacitance} $metal5 {
       set_layer_rc -layer Metal5 -capacitance $capacitance -corner $corner
     }
+    set ::layer_rc_corner_layers {Metal5}
   } else {
     set_layer_rc -layer Metal5 -capacitance [dict get $metal5 slow]
   }
-  puts "layer_rc: Metal5 [dict get $metal5 slow] pF/um slow, [dict get $metal5 fast] pF/um fast (flow 1.1)"
+  puts [format "layer_rc: Metal5 %.4g pF/um slow, %.4g pF/um fast (flow 1.1, platform ratio %.4g)" \
+    [dict get $metal5 slow] [dict get $metal5 fast] $ratio]
 }
