@@ -370,10 +370,18 @@ module das_tb;
 
   localparam int REG_WAIT = 4000;
 
-  real reg_ack_rose_at = 0.0;
+  real  reg_ack_rose_at   = 0.0;
+  real  reg_req_rose_at   = 0.0;
+  logic ack_at_core_reset = 1'b0;
 
   always @(posedge reg_ack)
     reg_ack_rose_at = $realtime;
+
+  always @(posedge reg_req)
+    reg_req_rose_at = $realtime;
+
+  always @(negedge rst_core_n)
+    ack_at_core_reset = reg_ack;
 
   // The host acts 1 ns after each clk_reg edge. It then reads settled outputs and drives
   // inputs for the next edge, which a task resumed on the edge itself does not do in
@@ -1075,10 +1083,13 @@ module das_tb;
   // A stray left word taken in the very cycle that the window ends, as from a late or
   // reset neighbour. With the outputs never held back the window ends one edge after
   // its last output word. The next window must still be aligned column by column.
+  // Three more words follow the window's last left word in its tail. The window takes
+  // them and never injects them, so they must leave with the left FIFO at its end.
   task automatic test_windowend();
     int waited;
     int strays_before;
     int last_out;
+    int tail_words_at;
     open_case("random_k2");
     if (windows < 2)
       fatal("random_k2 holds one window, two are needed");
@@ -1087,6 +1098,24 @@ module das_tb;
     start_window(0);
     done_rise_at = -1;
     u_left.send_on_cue(48'hBAD0_0000_0005);
+
+    // Extra words in the tail
+    waited = 0;
+    while (u_left.sent < left_words && waited < 600000) begin
+      @(posedge clk_core);
+      waited = waited + 1;
+    end
+    u_left.send_stray(48'hBAD0_0000_0007, 3, 0);
+    waited = 0;
+    while (u_left.stray_taken < strays_before + 3 && waited < 40) begin
+      @(posedge clk_core);
+      waited = waited + 1;
+    end
+    if (u_left.stray_taken != strays_before + 3)
+      fail("exch_in does not take three more left words in the window's tail");
+    tail_words_at = u_left.stray_at;
+    strays_before = u_left.stray_taken;
+
     wait_window(600000);
     right_done = 1'b1;
     waited = 0;
@@ -1095,6 +1124,9 @@ module das_tb;
       waited = waited + 1;
     end
     last_out = (u_right.last_at > u_beam.last_at) ? u_right.last_at : u_beam.last_at;
+    if (tail_words_at >= last_out)
+      fail($sformatf("the last extra left word was taken %0d edges after the window's last output word, not in its tail",
+                     tail_words_at - last_out));
     if (u_left.stray_taken != strays_before + 1)
       fail("exch_in does not take the word sent in the last cycle of the window");
     else if (u_left.stray_at != last_out + 1)
@@ -1487,7 +1519,76 @@ module das_tb;
     reg_write_word(target, old);
   endtask
 
+  // Core reset while reg_ack is high, either once reg_req has fallen (held 0) or with
+  // reg_req still high (held 1). The acknowledged access must not be served again after
+  // the reset, so the next write must take effect and be acknowledged on its own.
+  task automatic core_reset_after_ack(input bit write, input logic [12:0] address, input logic [31:0] value,
+                                      input bit held, input real delay_ns, input int cycles,
+                                      input int hold_edges, input logic [31:0] hop_value);
+    int    waited;
+    int    ack_edges;
+    string what;
+    if (held)
+      what = $sformatf("access to %h, reg_req high", address);
+    else
+      what = $sformatf("access to %h, reg_req lowered", address);
+    host_edge();
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < REG_WAIT) begin
+      host_edge();
+      waited = waited + 1;
+    end
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = value;
+    waited = 0;
+    do begin
+      host_edge();
+      waited = waited + 1;
+    end while (reg_ack !== 1'b1 && waited < REG_WAIT);
+    if (reg_ack !== 1'b1) begin
+      reg_req = 1'b0;
+      fail($sformatf("no reg_ack for the access to %h before the core reset", address));
+      return;
+    end
+    if (write && reg_rdata !== 32'h0)
+      fail($sformatf("reg_rdata is %h after a write to %h, not zero", reg_rdata, address));
+    if (!held)
+      reg_req = 1'b0;
+
+    // Core reset, then the handshake ends
+    #(delay_ns);
+    core_reset(cycles);
+    if (ack_at_core_reset !== 1'b1)
+      fail($sformatf("reg_ack was low as the core reset began (%s, %0.1f ns after reg_ack)", what, delay_ns));
+    if (held) begin
+      repeat (hold_edges)
+        host_edge();
+      if (reg_ack !== 1'b1)
+        fail($sformatf("reg_ack fell after a core reset while reg_req was still high (%s)", what));
+      reg_req = 1'b0;
+    end
+    waited = 0;
+    do begin
+      host_edge();
+      waited = waited + 1;
+    end while (reg_ack !== 1'b0 && waited < REG_WAIT);
+
+    // Next access, with the core settling after its reset. An acknowledge left over from
+    // the first access would reach this request in fewer than five clk_reg cycles.
+    reg_write_word(ADDR_HOP, hop_value);
+    ack_edges = int'((reg_ack_rose_at - reg_req_rose_at) / REG_PERIOD_NS);
+    if (ack_edges < 5)
+      fail($sformatf("HOP write after a core reset with reg_ack high (%s) acknowledged %0d clk_reg cycles after its request, at least 5",
+                     what, ack_edges));
+    expect_reg(ADDR_HOP, hop_value, $sformatf("write after a core reset with reg_ack high (%s)", what));
+    expect_reg(ADDR_START + 13'd5, 32'd0, "START entry cleared by a core reset with reg_ack high");
+    expect_status(STATUS_RESET_SEEN, 0, "core reset with reg_ack high");
+  endtask
+
   task automatic test_resets();
+    int late_cuts;
     open_case("single");
     bring_up();
 
@@ -1522,7 +1623,10 @@ module das_tb;
       fail("exch_in does not take a word after the core reset");
 
     // Core reset between the core's access and the acknowledge
-    for (int offset = 0; offset < 8; offset++) begin
+    // A reset after the clk_reg edge before the rise of reg_ack leaves the write served
+    // once. The sweep must land at least once in that last cycle.
+    late_cuts = 0;
+    for (int offset = 0; offset < 14; offset++) begin
       fork
         reg_write_word(ADDR_HOP, 32'd40 + offset);
         begin
@@ -1531,12 +1635,34 @@ module das_tb;
           core_reset(6);
         end
       join
-      if (reg_ack_rose_at < core_reset_at) begin
+      if (core_reset_at > reg_ack_rose_at - REG_PERIOD_NS) begin
+        if (core_reset_at < reg_ack_rose_at)
+          late_cuts = late_cuts + 1;
         expect_reg(ADDR_HOP, 32'd2, "write acknowledged before a core reset");
       end else begin
         expect_reg(ADDR_HOP, 32'd40 + offset, "first read after a write cut by a core reset");
         expect_reg(ADDR_HOP, 32'd40 + offset, "second read after a write cut by a core reset");
       end
+    end
+    if (late_cuts == 0)
+      fail("no core reset landed in the clk_reg cycle before the rise of reg_ack");
+
+    // Core reset with reg_ack high and reg_req lowered, at several points and lengths
+    for (int i = 0; i < 9; i++) begin
+      if (i % 3 == 0)
+        core_reset_after_ack(1'b1, ADDR_HOP, 32'd3, 1'b0, 1.5 + 7.3 * i, 1 + i / 3, 0, 32'd40 + i);
+      else if (i % 3 == 1)
+        core_reset_after_ack(1'b0, ADDR_STATUS, 32'h0, 1'b0, 1.5 + 7.3 * i, 1 + i / 3, 0, 32'd40 + i);
+      else
+        core_reset_after_ack(1'b1, ADDR_START + 13'd5, 32'h0000_0123, 1'b0, 1.5 + 7.3 * i, 1 + i / 3, 0, 32'd40 + i);
+    end
+
+    // Core reset with reg_ack and reg_req high, which the host lowers some cycles later
+    for (int i = 0; i < 6; i++) begin
+      if (i % 2 == 0)
+        core_reset_after_ack(1'b1, ADDR_START + 13'd5, 32'h0000_0123, 1'b1, 3.1 + 11.9 * i, 1 + i % 3, 1 + 2 * i, 32'd50 + i);
+      else
+        core_reset_after_ack(1'b1, ADDR_STATUS, STATUS_RESET_SEEN, 1'b1, 3.1 + 11.9 * i, 1 + i % 3, 1 + 2 * i, 32'd50 + i);
     end
     u_right.watch();
     u_beam.watch();
