@@ -123,6 +123,77 @@ def session(platform, link_liberty, liberty, banned, work, label):
 
 
 # ----------------------------------------------------------------------------
+# Flow estimates
+# ----------------------------------------------------------------------------
+# Placement, repair and the ECO rounds estimate wires with the project's
+# layer_rc.tcl on top of the platform's file. It may override a layer per
+# corner, so it is read as the ECO rounds read it, with both corners loaded.
+
+FLOW_SESSION = r"""
+set platform $::env(CHECK_PLATFORM)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+define_corners slow fast
+read_liberty -corner slow $::env(CHECK_SLOW)
+read_liberty -corner fast $::env(CHECK_FAST)
+read_verilog $::env(CHECK_PROBE)
+link_design probe
+set ::env(PLATFORM_DIR) $platform
+source $::env(CHECK_LAYER_RC)
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+      puts "check estimate $corner [$layer getName] [est::layer_capacitance $layer $scene]"
+    }
+  }
+}
+puts "check end"
+"""
+
+
+def flow_session(platform, corners, layer_rc, flow, work, label):
+    liberty = {}
+    for corner in ("slow", "fast"):
+        names = [name for name in corners if name.startswith(corner)]
+        liberty[corner] = os.path.join(platform, "lib", f"sg13g2_stdcell_{names[0]}.lib") if names else ""
+    script = os.path.join(work, "flow_session.tcl")
+    with open(script, "w") as handle:
+        handle.write(FLOW_SESSION)
+    environment = dict(os.environ, CHECK_PLATFORM=platform, CHECK_SLOW=liberty["slow"],
+                       CHECK_FAST=liberty["fast"], CHECK_PROBE=os.path.join(work, "probe.v"),
+                       CHECK_LAYER_RC=layer_rc, TOP_FLOW=flow)
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
+                                env=environment, capture_output=True, text=True, timeout=300)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        problem("estimates", f"openroad (flow {label}): {error}")
+        return None
+    lines = [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("check ")]
+    if result.returncode != 0 or not lines or lines[-1] != ["end"]:
+        tail = (result.stdout + result.stderr).strip().splitlines()[-5:]
+        problem("estimates", f"openroad (flow {label}) stopped, exit {result.returncode}: " + " | ".join(tail))
+        return None
+    return {(words[1], words[2]): float(words[3]) for words in lines[:-1] if words[0] == "estimate"}
+
+
+def check_estimates(kit_values, values, factors, layer_rc, flow):
+    print(f"Flow estimates ({os.path.relpath(layer_rc)}, TOP_FLOW={flow}, per um as OpenROAD holds it)")
+    print(f"  {'corner':6} {'layer':11} {'kit pF/um':>11} {'variant':>11} {'ratio':>7} {'factor':>6}  result")
+    for (corner, name), base in sorted(kit_values.items()):
+        value = values.get((corner, name))
+        if value is None:
+            problem("estimates", f"estimates {corner} {name}: missing in the variant's session")
+            continue
+        good = base > 0 and matches(value, base * factors[name])
+        if not good:
+            problem("estimates", f"estimates {corner} {name}: {value * 1e6:.6g} pF/um is"
+                                 f" {ratio(value, base):.4f} times the kit's, expected {factors[name]:g}")
+        print(f"  {corner:6} {name:11} {base * 1e6:11.5e} {value * 1e6:11.5e} {ratio(value, base):7.4f}"
+              f" {factors[name]:6.2f}  {'ok' if good else 'FAIL'}")
+
+
+# ----------------------------------------------------------------------------
 # Liberty and flow settings
 # ----------------------------------------------------------------------------
 
@@ -372,6 +443,8 @@ def main():
     parser.add_argument("--factors", required=True)
     parser.add_argument("--wire-factor", type=float, required=True)
     parser.add_argument("--corners", required=True)
+    parser.add_argument("--layer-rc", default="flow/lib/layer_rc.tcl")
+    parser.add_argument("--flow", default="1.1")
     parser.add_argument("--rc-corners", default="",
                         help="NAME=SCALE pairs: rcx_patterns_NAME.rules must be the kit's rules "
                              "with the factors times SCALE")
@@ -396,6 +469,9 @@ def main():
             liberty = [os.path.join(variant, "lib", f"sg13g2_stdcell_{corner}.lib") for corner in corners]
             data = session(variant, link, [path for path in liberty if os.path.isfile(path)],
                            banned, work, "variant")
+            layer_rc = os.path.abspath(arguments.layer_rc)
+            kit_estimates = flow_session(kit, corners, layer_rc, arguments.flow, work, "kit")
+            estimates = flow_session(variant, corners, layer_rc, arguments.flow, work, "variant")
 
         missing = [name for name, *_ in (kit_data or {"layer": []})["layer"] if name not in factors]
         if missing:
@@ -413,6 +489,8 @@ def main():
                             f"rcx_patterns_{name}.rules")
             if data:
                 check_layer_rc(kit_data, data, factors, arguments.wire_factor)
+            if kit_estimates and estimates:
+                check_estimates(kit_estimates, estimates, factors, layer_rc, arguments.flow)
 
     if problems:
         print("Problems")
