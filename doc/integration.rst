@@ -88,10 +88,11 @@ either bound lets a word of an old window or a stale go token reach a chip that 
 Host sequence
 -------------
 
-After power-up, the host programs every chip and then writes ARM to each. After a core reset of a
-chip in a window, it writes ABORT to every chip, reprograms the chip whose STATUS shows
-RESET_SEEN, clears that bit, and then arms every chip. The interface specification, section Host
-sequence, gives the order in full.
+After power-up and after a core reset of any chip, the host writes ABORT to every chip, brings up
+every chip whose STATUS shows RESET_SEEN, and then writes ARM to the other chips. A bring-up clears
+RESET_SEEN before it programs the chip and reads STATUS after ARM. If RESET_SEEN is set in that
+read, the host starts the sequence again. The interface specification, section Host sequence,
+gives the order in full.
 
 Timing budgets at the pins
 ==========================

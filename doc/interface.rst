@@ -89,11 +89,12 @@ follows from the schedules that the specification derives for a probe of N chips
 Exchange timing
 ---------------
 
-``exch_in_ready`` is low while ``rst_core_n`` is asserted and for two core cycles after it is
-synchronized, low from ``sync_tx_go`` until this chip's window starts (all four groups have captured
-their samples), and high in every other state but a full left FIFO. Between windows every word is
-accepted and discarded. This includes a word accepted in the last cycle of a window (a late or
-reset left chip), because the left FIFO is emptied in every cycle in which no window is open.
+``exch_in_ready`` is low while ``rst_core_n`` is asserted and rises at the third rising
+``clk_core`` edge with ``rst_core_n`` high. It is low from ``sync_tx_go`` until this chip's window
+starts (all four groups have captured their samples), and high in every other state but a full
+left FIFO. Between windows every word is accepted and discarded. This includes a word accepted in
+the last cycle of a window (a late or reset left chip), because the left FIFO is emptied in every
+cycle in which no window is open.
 
 With no back-pressure (``beam_ready`` high, ``exch_out_ready`` limited only by the 100 MHz link
 pace) and left words arriving at the 100 MHz link pace, a left word leaves on ``exch_out`` with
@@ -129,24 +130,26 @@ of chip k goes to ``sync_done_in`` of chip k-1, and ``sync_go_out`` of chip k go
 Done
 ----
 
-A chip is done when it is idle (no capture, window or flush in progress) and armed. It registers
-``sync_done_out`` as its done and, unless it is the last chip (k = N-1), ``sync_done_in``. The last
+A chip is done when it is idle (no capture, window or flush in progress) and armed.
+``sync_done_out`` is one register, loaded with done and (k = N-1 or ``sync_done_in``), so the last
 chip ignores ``sync_done_in``.
 
 Go
 --
 
-The chip at position 0 launches a go token, a one-cycle pulse on ``sync_go_out``, once
-``sync_tx_req``, its own done and (for N > 1) the registered ``sync_done_in`` have all been high for
-(N-1) H + 1 consecutive cycles. The wait lets a done chain that still shows a chip from before an
-abort settle, since a done passes each hop in at most H cycles. Chip k > 0 registers
-``sync_go_in`` and launches ``sync_go_out`` on the next cycle, so a direct wire gives a hop of two
-core cycles. The launch of chip k is L_k = L_0 + k H, where H is
-the hop latency (register HOP) that includes every external stage between the chips.
+The chip at position 0 launches a go token, a one-cycle pulse on ``sync_go_out``. Its
+``sync_go_out`` rises at the ((N-1) H + 1)-th consecutive rising edge at which ``sync_tx_req``, its
+own done and (for N > 1) the ``sync_done_in`` of the edge before are all high. The wait lets a done
+chain that still shows a chip from before an abort settle, since a done passes each hop in at most
+H cycles. Chip k > 0 registers ``sync_go_in`` and launches ``sync_go_out`` on the next cycle, so a
+direct wire gives a hop of two core cycles. It takes and forwards a token if it is idle and armed
+in the cycle after the edge that registers ``sync_go_in``, and ignores it otherwise. The launch of
+chip k is L_k = L_0 + k H, where H is the hop latency (register HOP) that includes every external
+stage between the chips.
 
 Chip k pulses ``sync_tx_go`` for one cycle at L_k + (N-1-k) H, so every chip of the probe fires in
-the same core cycle L_0 + (N-1) H. Done falls at the launch of the token, and the chip starts its
-capture with the pulse. A chip takes and forwards a token only while it is idle and armed.
+the same core cycle L_0 + (N-1) H. ``sync_done_out`` falls one cycle after ``sync_go_out`` rises,
+and the chip starts its capture with the pulse.
 
 Register port
 =============
@@ -179,12 +182,15 @@ Address       Name                 Access Reset   Fields
 0x0005        QUIET                R/W    64      bits 11:0 link quiet time in core cycles
 0x0006        APERTURE_BASE        R/W    0       bits 15:0 half-aperture at depth 0, 1/256 channel
 0x0007        APERTURE_SLOPE       R/W    0       bits 15:0 half-aperture growth per depth, 1/256 channel
-0x0008        WINDOW_CYCLES        R      0       core cycles of the last window
+0x0008        WINDOW_CYCLES        R      0       core cycles with BUSY set in the running or last
+                                                  window, cleared when a window starts and kept
+                                                  when it ends or is aborted
 0x0009        WINDOW_COUNT         R      0       windows completed since reset
 0x0040+t      START[t]             R/W    0       bits 10:0 start index of phase t (offset 31-t)
 0x0080+t      APOD[t]              R/W    0       bits 7:0 apodization weight of phase t
 0x00C0+j      SCHEDULE[j]          R/W    0       phases 8j to 8j+7, four bits each at 4i+3:4i
-0x1000+2z+h   INC[z], half h       R/W    none    increment bits of depth z; h = 0 phases 0-31, h = 1 phases 32-63
+0x1000+2z+h   INC[z], half h       R/W    none    increment bits of depth z, bit i of half h is
+                                                  phase 32h + i
 ============= ==================== ====== ======= ==============================================
 
 t runs from 0 to 63, j from 0 to 7 and z from 0 to 1,023. The increment table is held in the two
@@ -222,11 +228,12 @@ Bit Name         Meaning at the advance of phase p at the slot stage
 3   DRAIN_BEAM   The drain word leaving the drain chain goes to the beam port
 === ============ ============================================================================
 
-An exit with neither EXIT bit is dropped, and so is a drain word without DRAIN_BEAM. If EXIT_BEAM
-and DRAIN_BEAM are both set the exit goes to the beam port and the drain word is dropped. If both
-EXIT bits are set the exit goes right only. The exit at the first sweep's phase 0 and the drain
-words of the first sweep belong to no sweep and are always dropped. In the tail only the exit at
-phase 0 and the drain words follow the schedule.
+An exit with neither EXIT bit is dropped, and so is a drain word without DRAIN_BEAM. If both EXIT
+bits are set the exit goes right only. DRAIN_BEAM has no effect in an entry with EXIT_BEAM set, also
+when the exit goes right or no exit is made. The drain word at phase 0 and at phases 32 to 63 is
+zero. The exit at the first sweep's phase 0 and the drain words of the first sweep belong to no
+sweep and are always dropped. In the tail only the exit at phase 0 and the drain words follow the
+schedule.
 
 Access rules
 ============
@@ -243,11 +250,14 @@ Where two requests can meet on one register or resource, the outcome is fixed as
 * CONTROL.ABORT stops a capture, a window, or a go that has not fired, empties the left FIFO, the
   queues, the row and the drain chain, clears ARMED, and enters FLUSHING. FLUSHING ends, and the
   chip is idle, once QUIET core cycles have passed since both the abort and the last word seen on
-  ``exch_in``. A word is seen at every rising ``clk_core`` edge with ``exch_in_valid`` high, ready
-  or not, but for the first two edges with ``rst_core_n`` high, and a core reset counts as a word
-  seen at the first of them. When the last word is seen at edge e, no earlier than the edge that
-  took the abort or ended the window, FLUSHING is clear from edge e + QUIET + 2 and
-  ``sync_done_out`` of an armed chip whose right chips are done rises at edge e + QUIET + 3.
+  ``exch_in``, and at least 38 since the abort, the time the row takes to empty. A word is seen at
+  every rising ``clk_core`` edge with ``exch_in_valid`` high, ready or not, but for the first two
+  edges with ``rst_core_n`` high, and a core reset counts as a word seen at the first of them. When
+  the last word is seen at edge e, no earlier than the edge that took the abort or ended the window,
+  FLUSHING is clear from edge e + QUIET + 2, or from edge a + 40 if that is later, where a is the
+  edge that took the abort (for a core reset, the first edge with ``rst_core_n`` high). A window end
+  leaves the row empty and sets no such bound. ``sync_done_out`` of an armed chip whose right chips
+  are done rises at the edge after FLUSHING clears.
   Exchange input is accepted and discarded throughout. A beam or right word already presented with
   valid high is withdrawn, so the host must ignore the beam port of an aborted window.
 * CONTROL.ARM sets ARMED. ABORT and ARM in one write abort first and then arm.
@@ -258,18 +268,25 @@ Where two requests can meet on one register or resource, the outcome is fixed as
 * A write whose request has been seen by the core completes unaltered even if ``rst_reg_n`` is
   asserted meanwhile; otherwise the reset drops it. After ``rst_reg_n`` the port takes no new request
   until the acknowledge of the old one has fallen.
-* A core reset between the core's access and the rise of ``reg_ack`` makes the core serve the
-  request once more after the reset, on the reset register values.
+* A core reset asserted before the core's acknowledge has passed the first stage of its
+  synchronizer, at the ``clk_reg`` edge before the one at which ``reg_ack`` rises, makes the core
+  serve the request after the reset, once more if it had served it already, on the reset register
+  values. A core reset asserted later leaves the access acknowledged as served, and an acknowledged
+  request is never served again.
 * A transmit-bus reset clears ``tx_out`` and both pipeline stages and affects nothing else.
 
 Host sequence
 =============
 
-After power-up, or after a core reset of any chip, the host programs every chip (CHIP, HOP, QUIET,
-aperture, START, APOD, SCHEDULE and INC), then writes ARM to each. If a chip was reset during a
-window, the host first writes ABORT to every chip of the probe, reprograms the chip whose STATUS
-shows RESET_SEEN, clears that bit, and then arms all chips. The transmit block raises
-``sync_tx_req`` of chip 0 for each event and holds it until ``sync_tx_go``.
+After power-up and after a core reset of any chip, the host writes ABORT to every chip of the
+probe, brings up every chip whose STATUS shows RESET_SEEN, and then writes ARM to the other chips.
+To bring up a chip, the host writes 1 to RESET_SEEN, programs CHIP, HOP, QUIET, aperture, START,
+APOD, SCHEDULE and INC, writes ARM and reads STATUS. If RESET_SEEN is set in that read, the chip
+was reset meanwhile, and the host starts again with the ABORT to every chip. The ABORT is needed
+because a core reset that makes the core serve the ARM write once more arms the chip on reset
+values (a single chip at position 0), on which chip 0 can fire a transmit event and start a window.
+The transmit block raises ``sync_tx_req`` of chip 0 for each event and holds it until
+``sync_tx_go``.
 
 Transmit pattern pass-through
 =============================

@@ -219,7 +219,8 @@ scan_out           out    4       north  scan chain outputs
 The drain registers of a partition are numbered 0 to 7. At a phase-0 advance register 0 takes
 ``row_in`` and register j takes slot j-1. At any other advance register 0 takes ``drain_in`` and
 register j takes register j-1. ``drain_out`` is register 7. Group 0's drain register 0 is an extra
-register whose word leaves at phase 32 and is always dropped.
+register whose word leaves at phase 32 and is zero, because the injection register holds zero at
+phase 0.
 
 Delay generator
 ---------------
