@@ -250,9 +250,10 @@ a write that meets a read. Four head registers feed the injection register. A wo
 while the banks hold no older word goes from the left-in register straight into a free head
 register, so an empty FIFO adds no macro write and read to a word's path. Every other word is
 written to its bank and read back into the head registers in order. The FIFO is emptied in every
-cycle in which no window is open, so a stray word taken in the last cycle of a window cannot shift
-the columns of the next one. A left word counts for the
-credit from the edge that loads the left-in register. The right and beam queues hold eight words
+cycle in which no window is open, and its credit is cleared with it, so neither a stray word taken
+in the last cycle of a window nor a word taken in a window's tail and never injected can shift the
+columns of the next one. A left word counts for the credit from the edge that loads the left-in
+register. The right and beam queues hold eight words
 each plus their output register. The budget from a
 left word's acceptance to its leaving on the right is 48 cycles: about 32 advances at 1.15 cycles
 in the row and about eight register stages in and out.
@@ -476,7 +477,10 @@ long nets of one-drive gates lost once routed and extracted in the builds of
 platform estimates at 0.0857 fF/um; fitted over the 15,005 routed nets of the trial top against
 the extraction, it carries 0.206 fF/um at the slow corner and 0.162 fF/um at the fast corner,
 while Metal2 to Metal4 and TopMetal1 extract at or below their estimates. Flow 1.1 estimates
-Metal5 with the fitted values (``flow/lib/layer_rc.tcl``).
+Metal5 with the fitted values (``flow/lib/layer_rc.tcl``), scaled by the platform's Metal5
+capacitance over the frozen kit's, so the kit update raises them by its 10% (0.2266 and 0.1782
+fF/um). They are corner values already, so the ECO rounds scale only the other layers by the
+corner factors (1.12 and 0.88).
 
 Floorplan
 =========
