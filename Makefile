@@ -87,6 +87,10 @@ endif
 # Stage keys of the ECO rounds name flow 1.1
 ECO_FLOW_KEY := $(if $(filter 1.1,$(TOP_FLOW)), flow 1.1)
 
+# A top's ECO round that ends with a negative slack or a pin over a limit
+# gets a closing round
+ECO_CLOSE_PATTERN := ^eco: after .*WNS +-[0-9]|^eco: after +slew .*[1-9]
+
 # TOP_CLOCK_TRIM=1, the default on flow 1.1 since release 1.2
 # (runs/signoff_run_1_2.rst, runs/clock_trim_trial.rst), sizes the clock
 # spine's root delay with each partition's insertion delay at its pin's slew

@@ -75,7 +75,8 @@ TOP_ROUTE_KEY     := $(call key,$(TOP_CLOCK_KEY),flow/das_top/antenna.tcl)
 TOP_DRT_KEY       := $(call key,$(TOP_ROUTE_KEY),)
 TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY)$(ECO_FLOW_KEY),flow/lib/eco.tcl flow/lib/layer_rc.tcl \
                        $(TOP_TRIM_INPUTS))
-TOP_FINAL_KEY     := $(call key,$(TOP_ECO_KEY),)
+TOP_CLOSE_KEY     := $(call key,$(TOP_ECO_KEY) closing,)
+TOP_FINAL_KEY     := $(call key,$(TOP_CLOSE_KEY),)
 
 TOP_SYNTH     := $(TOP_STAMPS)/synth.$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN := $(TOP_STAMPS)/floorplan.$(TOP_FLOORPLAN_KEY)
@@ -85,6 +86,7 @@ TOP_CLOCK     := $(TOP_STAMPS)/clock.$(TOP_CLOCK_KEY)
 TOP_ROUTE     := $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
 TOP_DRT       := $(TOP_STAMPS)/drt.$(TOP_DRT_KEY)
 TOP_ECO       := $(TOP_STAMPS)/eco.$(TOP_ECO_KEY)
+TOP_CLOSE     := $(TOP_STAMPS)/close.$(TOP_CLOSE_KEY)
 TOP_FINAL     := $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 
 # Liberty of each corner: standard cells, macro and partition
@@ -188,26 +190,49 @@ $(TOP_DRT): | $(TOP_ROUTE)
 	@$(stamp)
 
 # Timing repair on the routed database, rerouting the touched nets
+TOP_ECO_ROUND := ECO_OUTPUT_DIR=$(TOP_REPORTS)/eco ECO_LIBERTY_SLOW="$(TOP_LIBERTY_slow)" \
+  ECO_LIBERTY_FAST="$(TOP_LIBERTY_fast)" ECO_DONT_USE="$(KIT_DONT_USE)" \
+  ECO_ROUTING_TCL="flow/lib/fastroute.tcl" \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_RCX_RULES=$(KIT)/rcx_patterns.rules \
+  ECO_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef ECO_SDC=flow/das_top/flow.sdc \
+  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR)
+
 $(TOP_ECO): | $(TOP_DRT) $(TOP_CLOCK_REPORT)
 	@mkdir -p $(TOP_REPORTS)/eco
 	SECONDS=0; $(foreach phase,extract $(if $(TOP_TRIM_INPUTS),edit reextract) repair,\
 	  ECO_PHASE=$(phase) ECO_INPUT=$(TOP_RESULTS)/5_route_drt.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
-	  $(call top_trim,$(TOP_CLOCK_REPORT)) \
-	  ECO_OUTPUT_DIR=$(TOP_REPORTS)/eco ECO_LIBERTY_SLOW="$(TOP_LIBERTY_slow)" \
-	  ECO_LIBERTY_FAST="$(TOP_LIBERTY_fast)" ECO_DONT_USE="$(KIT_DONT_USE)" \
-	  ECO_ROUTING_TCL="flow/lib/fastroute.tcl" \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_RCX_RULES=$(KIT)/rcx_patterns.rules \
-	  ECO_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef ECO_SDC=flow/das_top/flow.sdc \
-	  ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
-	  ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" PLATFORM_DIR=$(KIT) PROJECT_ROOT=$(CURDIR) \
+	  $(call top_trim,$(TOP_CLOCK_REPORT)) $(TOP_ECO_ROUND) \
 	  $(TOP_OPENROAD) flow/lib/eco.tcl > $(TOP)/eco_$(phase).log 2>&1 \
 	  || { tail -30 $(TOP)/eco_$(phase).log; exit 1; };) \
 	  echo "eco $$SECONDS s" >> $(TOP_TIMES)
 	@grep -hE '^(eco|clock_trim):' $(if $(TOP_TRIM_INPUTS),$(TOP)/eco_edit.log) $(TOP)/eco_repair.log
 	@$(stamp)
 
+# Closing round
+# The round's last step puts delay cells on the endpoints that hold repair
+# leaves under its margin, after its own slew repair. In the build of commit
+# efa8aba one such cell drove an SRAM address pin at 0.74 ns, over the 0.60
+# ns limit. A round that ends with a negative slack or with a pin over a
+# limit is therefore followed by a second round (extraction and repair, no
+# trim) on its own routed database; one that ends clean is kept as it is.
+$(TOP_CLOSE): | $(TOP_ECO)
+	SECONDS=0; if grep -qE '$(ECO_CLOSE_PATTERN)' $(TOP)/eco_repair.log; then \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_round.odb; \
+	  $(foreach phase,extract repair,\
+	    ECO_PHASE=$(phase) ECO_INPUT=$(TOP_RESULTS)/5_route_round.odb \
+	    ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb $(TOP_ECO_ROUND) \
+	    $(TOP_OPENROAD) flow/lib/eco.tcl > $(TOP)/eco_close_$(phase).log 2>&1 \
+	    || { tail -30 $(TOP)/eco_close_$(phase).log; exit 1; };) \
+	  grep -h '^eco:' $(TOP)/eco_close_repair.log; \
+	  echo "closing round $$SECONDS s" >> $(TOP_TIMES); \
+	else \
+	  echo "eco: the repair round ended clean, no closing round"; \
+	fi
+	@$(stamp)
+
 # Final database, extraction and GDS with the partition's layout
-$(TOP_FINAL): | $(TOP_ECO) $(GROUP_FINAL)
+$(TOP_FINAL): | $(TOP_CLOSE) $(GROUP_FINAL)
 	SECONDS=0; $(TOP_ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds \
 	  > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }; echo "final and GDS $$SECONDS s" >> $(TOP_TIMES)
 	$(call top_report,6_final.odb,$(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef,final_timing.txt)

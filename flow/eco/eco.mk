@@ -254,10 +254,11 @@ $(ECO_TOP_REPAIR): | $(ECO_TOP_SWAP) $(if $(TOP_TRIM_INPUTS),$(ECO_GROUP_CLOCK_R
 # buffer that it put on one register-port read path left +0.127 ns
 # estimated and -0.110 ns once routed and extracted. A round that ends with
 # a negative slack is therefore followed by a second round (extraction and
-# repair, no trim) on its own routed database; one that ends clean is kept
-# as it is.
+# repair, no trim) on its own routed database. So is a round that ends with
+# a pin over a limit, as in the frozen top (flow/das_top/top.mk). One that
+# ends clean is kept as it is.
 $(ECO_TOP_CLOSE): | $(ECO_TOP_REPAIR)
-	SECONDS=0; if grep -qE '^eco: after .*WNS +-[0-9]' $(ECO_TOP)/eco_repair.log; then \
+	SECONDS=0; if grep -qE '$(ECO_CLOSE_PATTERN)' $(ECO_TOP)/eco_repair.log; then \
 	  cp $(ECO_TOP_RESULTS)/5_route.odb $(ECO_TOP_RESULTS)/5_route_round.odb; \
 	  $(foreach phase,extract repair,\
 	    ECO_PHASE=$(phase) ECO_INPUT=$(ECO_TOP_RESULTS)/5_route_round.odb \
@@ -267,7 +268,7 @@ $(ECO_TOP_CLOSE): | $(ECO_TOP_REPAIR)
 	  grep -h '^eco:' $(ECO_TOP)/eco_close_repair.log; \
 	  echo "closing round $$SECONDS s" >> $(ECO_TOP_TIMES); \
 	else \
-	  echo "eco: the repair round ended with no negative slack, no closing round"; \
+	  echo "eco: the repair round ended clean, no closing round"; \
 	fi
 	@$(stamp)
 
