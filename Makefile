@@ -97,7 +97,7 @@ ECO_CLOSE_PATTERN := ^eco: after .*WNS +-[0-9]|^eco: after +slew .*[1-9]
 # (flow/das_top/clock_offset.tcl), spaces the top's clock trunk nets
 # (flow/das_top/clock_trunk.tcl), and trims the spine in an edit phase of the
 # top's ECO rounds on the routed database (flow/das_top/clock_trim.tcl).
-# TOP_CLOCK_TRIM=0 rebuilds release 1.1 (commit 7d7b182).
+# TOP_CLOCK_TRIM=0 builds release 1.1's flow (release 1.1 is commit 7d7b182).
 TOP_CLOCK_TRIM ?= $(if $(filter 1.1,$(TOP_FLOW)),1,0)
 export TOP_CLOCK_TRIM
 ifeq ($(filter 0 1,$(TOP_CLOCK_TRIM)),)

@@ -109,43 +109,45 @@ tx_in, tx_out                clk_tx        3.0 ns
 reg_*                        clk_reg       18 ns
 ============================ ============= ====================================================
 
-The timing views come from the routed databases of the sign-off run of record, one corner per
-session.
+The timing views come from the routed databases of release 1.3's sign-off run
+(``runs/signoff_run_1_3.rst``), one corner per session.
 
 Clock insertion delay
 ---------------------
 
-The mean clock arrival at the registers, measured from the clock ports by sign-off on the run of
-record, is listed below. Port budgets count from these arrivals.
+The mean clock arrival at the registers, measured from the clock ports by sign-off on release
+1.3's run, is listed below. Port budgets count from these arrivals.
 
 ============= ========= ========== ========== ========== =====================================
 Build         Clock     Slow       Typical    Fast       Measured at
 ============= ========= ========== ========== ========== =====================================
-das_top       clk_core  5.107 ns   3.253 ns   2.254 ns   the top's 4,376 core registers
-das_top       clk_tx    1.768 ns   1.140 ns   0.785 ns   194 transmit registers
-das_top       clk_reg   0.830 ns   0.519 ns   0.343 ns   87 register-port registers
-das_group     clk_core  2.618 ns   1.659 ns   1.129 ns   its 1,681 registers, from its clock pin
-das_group-eco clk_core  2.613 ns   1.687 ns   1.168 ns   the same, after the kit update
+das_top       clk_core  5.011 ns   3.188 ns   2.208 ns   the top's 4,376 core registers
+das_top       clk_tx    1.651 ns   1.056 ns   0.722 ns   194 transmit registers
+das_top       clk_reg   0.826 ns   0.514 ns   0.337 ns   87 register-port registers
+das_group     clk_core  2.618 ns   1.660 ns   1.130 ns   its 1,681 registers, from its clock pin
+das_group-eco clk_core  2.669 ns   1.688 ns   1.144 ns   the same, after the kit update
 ============= ========= ========== ========== ========== =====================================
 
-The partitions' registers receive ``clk_core`` 0.42 to 0.54 ns (slow) before the top's registers,
-against a budget of 0.05 ns. Sign-off times the top through the partitions' views and passes. A
-flat analysis that counts the port budgets from the mean of all registers sees the inputs 0.26 ns
-earlier and misses hold at four exchange inputs (section Known limits).
+The partitions' registers receive ``clk_core`` 0.012 to 0.024 ns (slow) and 0.004 to 0.013 ns
+(fast) before the top's registers, within the budget of 0.05 ns, and the four partition clock pins
+lie within 0.008 ns of each other (``scripts/clock_report.sh``). Sign-off times the top through the
+partitions' views, and a flat analysis of the whole block with every copy's netlist and
+extraction (``scripts/flat_timing.sh``) passes in both modes, with setup +0.347 ns (slow) and hold
++0.026 ns (fast).
 
 Power
 =====
 
 Power enters on the VDD and VSS pin shapes of the top's grid. The static IR-drop limit of 3% per rail
 is shared as 1.5% inside each partition and 1.5% in the top. The figures below come from sign-off's
-power and IR checks on the run of record, with the activity of the bench's workload.
+power and IR checks on release 1.3's run, with the activity of the bench's workload.
 
 ==================== ============ ============ ============ ==========================
 Build                Power        IR drop VSS  IR drop VDD  Limit
 ==================== ============ ============ ============ ==========================
-das_top (all levels) 104.6 mW     0.198%       0.140%       1.5% at the top
-das_group            15.57 mW     0.125%       0.119%       1.5% in the partition
-das_group-eco        15.88 mW     0.129%       0.122%       1.5% in the partition
+das_top (all levels) 104.08 mW    0.176%       0.174%       1.5% at the top
+das_group            15.57 mW     0.111%       0.112%       1.5% in the partition
+das_group-eco        15.88 mW     0.113%       0.113%       1.5% in the partition
 ==================== ============ ============ ============ ==========================
 
 The top's power counts each partition copy with its own run's power, and the SRAM macros with
@@ -155,14 +157,11 @@ the flow and the views use 0.064 pF.
 Known limits
 ============
 
-The limits below are known from the sign-off run of record (``runs/signoff_run.rst``).
+The limits below are known from release 1.3's sign-off run (``runs/signoff_run_1_3.rst``).
 
-* The partitions' registers receive ``clk_core`` 0.42 to 0.54 ns (slow) and 0.17 to 0.24 ns
-  (fast) before the top's registers, against a budget of 0.05 ns. The block's sign-off through the
-  partition views passes, but a flat analysis of the whole block that counts the port budgets from
-  the mean of all registers misses hold by up to 0.091 ns at the left FIFO's input registers of
-  ``exch_in_data`` bits 31 and 45 to 47 and at the queues' ``out_valid`` registers. A chip-level analysis should take the port budgets
-  from the views, or count them from the top's own registers.
+* The frozen block's hold slack is +0.026 ns at the fast corner (the address of the left FIFO's
+  even SRAM bank), under the 0.05 ns margin that its repair aims for. A chip-level analysis with other
+  parasitics or a larger hold uncertainty should time these paths again from the views.
 * The views hold the block's timing at the corners of the sign-off run only (slow 1.08 V 125 C,
   typical 1.2 V 25 C, fast 1.32 V -40 C, the SRAM at -55 C).
 * Scan shift has been simulated on the final netlists of the frozen builds, and the reset X check

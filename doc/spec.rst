@@ -419,16 +419,16 @@ therefore gives every clock net that feeds only buffers or inverters twice the m
 (305 nets of the top; ``flow/das_top/clock_trunk.tcl``); global routing then needs 0.5 points
 more of its capacity and shows no overflow.
 
-In the sign-off run of release 1.2 (``runs/signoff_run_1_2.rst``) every clock budget holds at
+In the sign-off run of release 1.3 (``runs/signoff_run_1_3.rst``) every clock budget holds at
 both corners in the frozen and the kit-update builds:
 
 ========================== ======================= =======================
 Figure (slow / fast)       das_top                 das_top-eco
 ========================== ======================= =======================
-top registers spread       0.485 / 0.242 ns        0.499 / 0.252 ns
-partition pins spread      0.027 / 0.023 ns        0.034 / 0.026 ns
-partition offsets, slow    -0.002 to +0.013 ns     -0.022 to -0.006 ns
-partition offsets, fast    -0.006 to +0.016 ns     -0.019 to +0.005 ns
+top registers spread       0.491 / 0.261 ns        0.493 / 0.269 ns
+partition pins spread      0.006 / 0.008 ns        0.007 / 0.009 ns
+partition offsets, slow    -0.024 to -0.012 ns     -0.004 to +0.013 ns
+partition offsets, fast    -0.013 to -0.004 ns     -0.013 to -0.004 ns
 ========================== ======================= =======================
 
 Timing correlation
@@ -451,10 +451,11 @@ Both stages repair hold with a margin of 0.05 ns.
 
 The ECO round times the nets of its new and resized cells on estimates until they are routed. In
 release 1.2's kit-update top a fanout buffer and a hold buffer on one register-port read path left
-+0.127 ns on the round's estimates and -0.110 ns once routed and extracted. That round, when it
-ends with a negative slack, is therefore followed by a closing round on its own routed database
-(``flow/eco/eco.mk``), which there ended at +0.187 ns, equal to sign-off's figure. The other three
-rounds ended with no negative slack and have no closing round.
++0.127 ns on the round's estimates and -0.110 ns once routed and extracted. The round's last hold
+step also comes after its slew repair, and in release 1.3's first frozen top its delay cell drove
+an SRAM address pin at 0.74 ns against 0.60 ns. A top's round that ends with a negative slack or a
+pin over a limit is therefore followed by a closing round on its own routed database
+(``flow/das_top/top.mk``, ``flow/eco/eco.mk``). The partition rounds have none.
 
 The kit-update ECO builds are signed off at the update's extraction rules. Sign-off puts its
 maximum and minimum RC factors (1.12 and 0.88 on every capacitance) on an extraction with the
@@ -514,7 +515,7 @@ die height                           37.8 (south strip) + 1,859.76 + 601.02 (ban
 die                                  3,993.6 x 2,498.58 um (1.60:1), 9.98 mm2
 ==================================== =========================================================
 
-The cell counts measured on the sign-off run of record (``runs/signoff_run.rst``) are compared
+The cell counts measured on release 1.3's sign-off run (``runs/signoff_run_1_3.rst``) are compared
 with the statement of work's estimates below. Logic cells are the synthesized gates, flip-flops and
 clock gates, buffers and ties aside, which sign-off's size check holds to the planned figure (the
 ceiling column). Placed cells are sign-off's count of the final database, with the clock tree,
@@ -523,17 +524,17 @@ repair, hold and port buffers.
 ========================== =============== ============== ============== =========================
 Level                      Estimate        Logic cells    Placed cells   Ceiling
 ========================== =============== ============== ============== =========================
-das_group (one copy)       16,000          19,557         25,423         32,000
-das_top (own cells)        14,000          16,996         29,559         28,000
-all levels                 about 78,000    95,224         131,251        none stated
+das_group (one copy)       16,000          19,557         25,410         32,000
+das_top (own cells)        14,000          16,918         29,841         28,000
+all levels                 about 78,000    95,146         131,481        none stated
 ========================== =============== ============== ============== =========================
 
 Both levels exceed the estimate by about a fifth. Most of the partition is the apodization unit
 (13,056 cells) and the row (4,954), which both about double at two depths per read, the planned
 setting. At one
 depth per read the partition synthesizes to 9,793 cells (``runs/das_group_cells.txt``). The top's
-16,996 logic cells are 4,657 flip-flops (1,706 of them in the register file, 1,420 in the exchange
-and 1,205 in the delay generator), 23 clock gates and 12,316 gates. Its gates are synthesized flat,
+16,918 logic cells are 4,657 flip-flops (1,706 of them in the register file, 1,420 in the exchange
+and 1,205 in the delay generator), 23 clock gates and 12,238 gates. Its gates are synthesized flat,
 so their excess is not split by unit. The all-levels count takes the four copies' logic cells and
 the top's, as sign-off counts them.
 

@@ -57,6 +57,11 @@ das_top       d3a7958  sign-off      +0.330    0.000     +0.023   0         0   
 das_group-eco d3a7958  sign-off      +0.265    0.000     +0.037   0         0     359,410       `signoff_run_1_2`_
 das_top-eco   d3a7958  sign-off      -0.110    -0.115    +0.030   0         0     576,160       `signoff_run_1_2`_
 das_top-eco   4d6dc1f  sign-off      +0.187    0.000     +0.036   0         0     576,230       `signoff_run_1_2`_
+das_top       efa8aba  sign-off      +0.337    0.000     +0.026   0         0     568,618       `signoff_run_1_3`_
+das_group     92ad7de  sign-off      +0.265    0.000     +0.041   0         0     351,736       `signoff_run_1_3`_
+das_top       92ad7de  sign-off      +0.337    0.000     +0.026   0         0     568,633       `signoff_run_1_3`_
+das_group-eco 92ad7de  sign-off      +0.272    0.000     +0.036   0         0     359,522       `signoff_run_1_3`_
+das_top-eco   92ad7de  sign-off      +0.346    0.000     +0.036   0         0     580,073       `signoff_run_1_3`_
 ============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
@@ -88,6 +93,7 @@ hold figure is before any repair.
 .. _signoff_run_1_1: signoff_run_1_1.rst
 .. _clock_trim_trial: clock_trim_trial.rst
 .. _signoff_run_1_2: signoff_run_1_2.rst
+.. _signoff_run_1_3: signoff_run_1_3.rst
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst
@@ -119,7 +125,7 @@ Pictures
 
 ``das_group_placed.png`` and ``das_top_placed.png`` show the placed partition and top at commit
 d3a4be2, drawn by ``scripts/layout_picture.py`` from a DEF written out of ``3_place.odb``.
-``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of release 1.2's
-sign-off run (commits d3a7958 and 4d6dc1f, ``signoff_run_1_2.rst``), drawn by ``scripts/layout_picture.py`` from each level's ``6_final.gds``,
+``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of release 1.3's
+sign-off run (commit 92ad7de, ``signoff_run_1_3.rst``), drawn by ``scripts/layout_picture.py`` from each level's ``6_final.gds``,
 so the top shows the partitions' layout merged (the top with ``HIDE_LAYERS="TopMetal1
 TopMetal2"``, the partition without TopMetal1).

@@ -8,7 +8,7 @@ channel-group partition (`das_group`) and a top level (`das_top`), with twenty 5
 
 ![Routed top level with the four partitions merged](runs/das_top_routed.png)
 
-The picture shows the routed top level of release 1.2's sign-off run (commit 4d6dc1f) with the
+The picture shows the routed top level of release 1.3's sign-off run (commit 92ad7de) with the
 partitions' layout merged and without the TopMetal1 and TopMetal2 grid: the band along the north
 edge with its four SRAM macros in one row, and under it the four `das_group` partitions from west
 to east, each with its four echo macros in the south half. The routed partition alone is in
@@ -22,10 +22,10 @@ protocol in [doc/model_check.rst](doc/model_check.rst).
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the figures of release 1.2's
-sign-off run: `make -j3 signoff` from a clean checkout of commit d3a7958 on 2026-12-23, then again
-at commit 4d6dc1f in the same folder, which rebuilt only the kit-update top's closing round and
-final stage ([record](runs/signoff_run_1_2.rst)). Sign-off figures come from `signoff run` on the
+The targets of the statement of work are listed below against the figures of release 1.3's
+sign-off run: `make -j3 signoff` from a clean checkout of commit efa8aba on 2026-12-23, then again
+at commit 92ad7de in the same folder, which rebuilt the top's closing round and final stage and
+the kit-update top ([record](runs/signoff_run_1_3.rst)). Sign-off figures come from `signoff run` on the
 final layouts (extraction at maximum RC for the slow corner, 5% derates, the setup uncertainty);
 the top reads the partition through its timing views. ECO figures are those of the kit-update ECO
 builds, timed with the updated kit at 1.12 and 0.88 times its raised wire capacitance. Logic
@@ -33,33 +33,71 @@ cell counts, outline and the bench figures do not depend on the layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | +0.261 ns (das_group), +0.330 ns (das_top); ECO +0.265 ns (das_group), +0.187 ns (das_top) | sign-off, [record](runs/signoff_run_1_2.rst) |
-| Hold, fast and slow corners | no negative slack | das_group +0.041 ns (fast), +0.215 ns (slow); das_top +0.023 ns (fast), +0.028 ns (slow); ECO das_group +0.037 ns, das_top +0.036 ns (slow), +0.039 ns (fast) | same, [timing note](doc/eco_timing.rst) |
+| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | +0.265 ns (das_group), +0.337 ns (das_top); ECO +0.272 ns (das_group), +0.346 ns (das_top) | sign-off, [record](runs/signoff_run_1_3.rst) |
+| Hold, fast and slow corners | no negative slack | das_group +0.041 ns (fast), +0.215 ns (slow); das_top +0.026 ns (fast), +0.103 ns (slow); ECO das_group +0.036 ns (fast), +0.223 ns (slow), das_top +0.036 ns (fast), +0.103 ns (slow) | same, [timing note](doc/eco_timing.rst) |
 | Transmit and register clocks | 150 MHz, 25 MHz | met at every corner | same |
-| Flat timing across the hierarchy | no negative slack, both modes and corners | setup +0.330 ns, hold +0.023 ns, across boundaries +0.168 ns at least; ECO setup +0.187 ns, hold +0.036 ns | `scripts/flat_timing.sh`, same |
-| Clock skew budgets (doc/spec.rst) | 0.52 ns in a level, 0.05 ns at the partition pins and between levels | top 0.485 ns, partition 0.349 ns, pins 0.027 ns, offsets -0.006 to +0.016 ns; ECO top 0.499 ns, pins 0.034 ns, offsets -0.022 to +0.005 ns | `scripts/clock_report.sh`, same |
+| Flat timing across the hierarchy | no negative slack, both modes and corners | setup +0.347 ns, hold +0.026 ns, across boundaries +0.188 ns at least; ECO setup +0.344 ns, hold +0.036 ns, across boundaries +0.198 ns at least | `scripts/flat_timing.sh`, same |
+| Clock skew budgets (doc/spec.rst) | 0.52 ns in a level, 0.05 ns at the partition pins and between levels | top 0.491 ns, partition 0.350 ns, pins 0.008 ns, offsets -0.024 to -0.004 ns; ECO top 0.493 ns, pins 0.009 ns, offsets -0.013 to +0.013 ns | `scripts/clock_report.sh`, same |
 | Window time | at most 50,000 cycles at two depths per read | 37,142 cycles | bench `test=workload`, sign-off runs |
 | Left partial to right output | at most 48 cycles, no back-pressure | 42 cycles (45 with a late group) | bench `test=workload`, `test=late` |
 | Transmit bus latency | exactly 2 clk_tx cycles | 2 | bench `test=workload` |
 | Depths per read | 1 to 2, planned 2 | 2 | [first synthesis](runs/README.rst) |
-| Partition cells | about 16,000 (ceiling 32,000) | 19,557 logic cells (25,423 placed in release 1.0) | sign-off size check, [doc/spec.rst](doc/spec.rst) |
-| Top cells | about 14,000 (ceiling 28,000) | 16,996 logic cells (29,559 placed in release 1.0); 95,224 logic cells at all levels | same |
+| Partition cells | about 16,000 (ceiling 32,000) | 19,557 logic cells, 25,410 placed | sign-off size check, [doc/spec.rst](doc/spec.rst) |
+| Top cells | about 14,000 (ceiling 28,000) | 16,918 logic cells, 29,841 placed; 95,146 logic cells at all levels | same |
 | Partition utilization | 52% at placement | 53.00% placed (judged), 55.37% routed (1.78 points of clock tree, 0.23 of hold buffers) | `scripts/check_floorplan.tcl` |
 | Outline | about 1.6:1 | 3,993.6 x 2,498.58 um (1.60:1) | `scripts/check_top.tcl` on the routed top |
 | Channels between partitions | at most 40 um | 38.4 um | same |
 | Scan chains | at most 500 flip-flops | 420 to 421 (partition), 437 to 438 (top core), 194 (clk_tx), 87 (clk_reg); shift simulation passes | `scripts/check_floorplan.tcl`, `scripts/check_top.tcl`, `scripts/scan_flush.sh` |
 | Layers | partition Metal1 to Metal5, grid Metal5 and TopMetal1; top to TopMetal1; TopMetal2 power only | as specified (routing checks passed) | sign-off routing |
-| Static IR drop | 1.5% partition plus 1.5% top | 0.113% on VSS and VDD (das_group); 0.166% on VSS and 0.183% on VDD (das_top) | sign-off ir check |
+| Static IR drop | 1.5% partition plus 1.5% top | 0.111% on VSS and 0.112% on VDD (das_group); 0.176% on VSS and 0.174% on VDD (das_top) | sign-off ir check |
 | DRC and LVS | clean | clean at every build (862 rules at the partition, 590 at the top) | sign-off drc and lvs |
 | Coverage | 90% of lines and branches | 100% of lines and branches (das_group); 100% of lines, 99.3% of branches (das_top) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (das_group); 30 of 30, 17 of 20 (das_top) | sign-off mutants |
-| Kit update | no banned cell; every target at the raised capacitance; outline, pins and macros unchanged | no banned cell at either level; both ECO builds meet every sign-off check and own check with outline, pins, ports and macros as frozen; `signoff run --release` passes on both | [record](runs/signoff_run_1_2.rst), [timing note](doc/eco_timing.rst) |
+| Kit update | no banned cell; every target at the raised capacitance; outline, pins and macros unchanged | no banned cell at either level; both ECO builds meet every sign-off check and own check with outline, pins, ports and macros as frozen; `signoff run --release` passes on both; the flow's wire estimates carry the update's factors at both corners (`make kit_update_check`) | [record](runs/signoff_run_1_3.rst), [timing note](doc/eco_timing.rst) |
 
 ## Status
 
+### Release 1.3
+
+Release 1.3 is what main builds by default. It is release 1.2's flow on mended RTL, constraints
+and estimates (commit efa8aba). The register handshake lowers its request as `reg_ack` rises, so
+a core reset can no longer make the core serve an acknowledged access again or hand its
+acknowledge to the next request. The core reset clears only the first stage of the acknowledge
+synchronizer, so its assertion reaches `clk_reg` state through the second stage. The left credit
+is cleared with the left FIFO outside windows, so words taken in a window's tail and never
+injected no longer hang or shift the next window. Metal5's fitted estimates carry the kit update's
+10%, and the ECO rounds scale them by corner only once. Commit 92ad7de adds a closing round to the
+frozen top's ECO round when it ends with a pin over a limit or a negative slack.
+
+`make -j3 signoff` from a clean checkout of commit efa8aba gave SIGNOFF PASS at das_group and
+das_group-eco; das_top failed `electrical` on one SRAM address pin (0.74 ns against 0.60 ns,
+driven by the round's last hold delay cell) and `record` on its excepted endpoints (4,923 against
+4,926 recorded). That figure was renewed with `signoff run --only exceptions --record` on that
+top, and `make -j3 signoff` at commit 92ad7de in the same folder rebuilt the top's closing round
+and final stage and the kit-update top, and judged all four builds; the kit-update top's excepted
+endpoints were renewed the same way once it was built, before its sign-off reached `record`
+(4,983 against 4,946; [record](runs/signoff_run_1_3.rst)):
+
+| Build | `signoff run` | Own checks |
+|---|---|---|
+| das_group | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
+| das_top | SIGNOFF PASS, 31 checks, levels and `record` included | flat timing, clock report, scan flush, reset X check, floorplan: pass |
+| das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
+| das_top-eco | SIGNOFF PASS, 32 checks, frozen, levels and `record` included | flat timing, clock report, floorplan with frozen macros: pass |
+
+The second make ended with every step passed: SIGNOFF PASS at all four builds and every own check
+passing, in both modes and at both corners (flat timing setup +0.347 ns and hold +0.026 ns; ECO
++0.344 ns and +0.036 ns). It ran in the first make's folder and after the record renewals, so a
+`make -j3 signoff` from a clean checkout of the release commit, which would give that verdict in
+one run, is still to be made. The partition's layouts changed from release 1.2's only through its
+ECO round's Metal5 estimates. `make handoff` at commit 92ad7de wrote the hand-off views of all
+four builds from this run without rebuilding a stage, and the integration notes give this run's
+figures. `signoff run --release` gave SIGNOFF PASS on both ECO builds (31 and 32 checks).
+
 ### Release 1.2
 
-Release 1.2 is what main builds by default: flow 1.1 with `TOP_CLOCK_TRIM=1`, which counts each
+Release 1.2 is flow 1.1 with `TOP_CLOCK_TRIM=1` on the RTL before release 1.3's mends (commit
+4d6dc1f; check it out to rebuild it). Its flow counts each
 partition's insertion delay at its pin's slew, spaces the top's clock trunk nets and trims the
 partition clock spine in the top's ECO rounds, and, for the kit-update top, a closing round after a
 round that ends with a negative slack. `make -j3 signoff` from a clean checkout of commit d3a7958
@@ -83,8 +121,9 @@ own check passing. The second make comes within one check of it: das_top-eco fai
 whose row was release 1.1's layout. With the rows of das_top and das_top-eco renewed from these
 layouts (`--record`), sign-off of the same builds gives SIGNOFF PASS, and `--release` passes on
 both ECO builds. A `make -j3 signoff` from a clean checkout of the release commit with the renewed
-records, which would give that verdict in one run, has not been made yet. `make handoff` wrote the
-hand-off views of all four builds from this run. To rebuild release 1.1, set `TOP_CLOCK_TRIM=0`.
+records, which would give that verdict in one run, was started at commit ae3c159 and stopped
+after its partition builds, to give the machine to release 1.3. To rebuild release 1.1, check out
+4d6dc1f and set `TOP_CLOCK_TRIM=0`.
 
 ### Release 1.1
 
@@ -153,12 +192,12 @@ that a report or a test gave:
 
 ### What main builds
 
-Main builds release 1.2 by default (`TOP_FLOW=1.1`, `TOP_CLOCK_TRIM=1`). The make variable
+Main builds release 1.3 by default (`TOP_FLOW=1.1`, `TOP_CLOCK_TRIM=1`). The make variable
 `TOP_FLOW` (Makefile) selects the flow:
 
 | `TOP_FLOW` | Flow | Sign-off run |
 |---|---|---|
-| 1.1 (default) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | `runs/signoff_run_1_2.rst` (with `TOP_CLOCK_TRIM=1`), `runs/signoff_run_1_1.rst` (with `TOP_CLOCK_TRIM=0`) |
+| 1.1 (default) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | `runs/signoff_run_1_3.rst` (with `TOP_CLOCK_TRIM=1`); on earlier RTL `runs/signoff_run_1_2.rst` and `runs/signoff_run_1_1.rst` (with `TOP_CLOCK_TRIM=0`) |
 | 1.0 | release 1.0, as built from commit af47011 | run of record, `runs/signoff_run.rst` |
 
 `TOP_CLOCK_TRIM=1`, the default with flow 1.1, adds to it: each partition's insertion delay
@@ -166,13 +205,15 @@ counted at its pin's slew in the tree stage (`flow/das_top/clock_offset.tcl`), d
 the top's clock trunk nets (`flow/das_top/clock_trunk.tcl`), a trim buffer in each partition pin's
 stub and the spine's root delay set again after routing, in an edit phase of the top's ECO rounds
 (`flow/das_top/clock_trim.tcl`, `flow/lib/eco.tcl`). The trials that led to it are in
-[runs/clock_trim_trial.rst](runs/clock_trim_trial.rst). `TOP_CLOCK_TRIM=0` builds release 1.1.
-With either setting the kit-update top's round is followed by a closing round when it ends with a
-negative slack (`flow/eco/eco.mk`); release 1.1's round ended with none.
+[runs/clock_trim_trial.rst](runs/clock_trim_trial.rst). `TOP_CLOCK_TRIM=0` builds release 1.1's
+flow on the current RTL (release 1.1 itself is commit 7d7b182). With either setting each top's ECO
+round is followed by a closing round when it ends with a negative slack or a pin over a limit
+(`flow/das_top/top.mk`, `flow/eco/eco.mk`).
 
-At 1.0 every stage runs release 1.0's steps. The stage inputs equal af47011's except
-`flow/lib/eco.tcl`, `flow/lib/layer_rc.tcl` and the top's clock scripts, whose 1.1 and
-`TOP_CLOCK_TRIM` steps sit behind the variables.
+At 1.0 every stage runs release 1.0's steps on the current RTL. The flow's stage inputs equal
+af47011's except `flow/lib/eco.tcl`, `flow/lib/layer_rc.tcl` and the top's clock scripts, whose 1.1
+and `TOP_CLOCK_TRIM` steps sit behind the variables, and the top's closing round, which a clean
+round skips.
 Repeated at 1.0 with the edited file, the partition's ECO round wrote a database byte for byte
 equal to the one before; the top's was not repeated. To rebuild release 1.0 from its own files,
 check out af47011.
@@ -191,14 +232,20 @@ Open points:
   `runs/signoff.csv` are renewed at maximum and minimum RC on release 1.1's ECO builds
   (`runs/signoff_run_1_1.rst`) and on release 1.2's; the ECO figures of the release 1.0 and 1.1
   tables are at nominal RC.
-- Release 1.2's second make (commit 4d6dc1f) ran in the folder of the clean-checkout make of
-  commit d3a7958; a clean-checkout make of 4d6dc1f has not been run. Only the kit-update top's
-  round has the closing round; the frozen top's and both partition rounds ended with no negative
-  slack in release 1.2.
+- Release 1.3's second make (commit 92ad7de) ran in the folder of the clean-checkout make of
+  commit efa8aba, after a record renewal on the first make's top; a clean-checkout make of
+  92ad7de, which would give the verdicts in one run, has not been run. The partition rounds have
+  no closing round; both ended clean in release 1.3.
+- The ECO rounds' log line for the Metal5 estimate gives the value in F/m under a `pF/um` label
+  (`flow/lib/eco.tcl`). The value is right; the label was left, since the file is a stage input of
+  every ECO round.
+- The rounds' last hold step puts delay cells on endpoints after the round's slew repair, and can
+  leave a pin over its slew limit, as on the frozen top of release 1.3's first make; the closing
+  round repairs it, but the step itself does not check slew.
 - The resizer counts antenna diodes as fanout, and sign-off does not: in release 1.2's kit-update
   top that put a fanout buffer on a 1,335 um net whose 8 loads had four diodes, which the closing
   round then had to repair (`runs/signoff_run_1_2.rst`, Closing round).
-- The frozen top's hold slack is +0.023 ns at the fast corner (release 1.1: +0.039 ns), under the
+- The frozen top's hold slack is +0.026 ns at the fast corner (release 1.2: +0.023 ns), under the
   0.05 ns hold repair margin, and flat timing gives the same figure.
 - The clock report's flat session read the flow's `6_final.v`, which has no antenna diodes, and
   put u_group3's registers 0.085 ns early; it now reads sign-off's netlists. The ECO round read
