@@ -21,6 +21,7 @@
     "instance": "dut.u_group0",
     "files": [
       "rtl/sync_2ff.sv",
+      "rtl/sync_2ff_clear_first.sv",
       "rtl/reset_sync.sv",
       "rtl/reg_handshake.sv",
       "rtl/reg_file.sv",

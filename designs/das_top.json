@@ -4,6 +4,7 @@
     "rtl/das_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
+    "rtl/sync_2ff_clear_first.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_512x64.sv",
     "rtl/group_broadcast.sv",

@@ -15,7 +15,8 @@ export PLATFORM     = ihp-sg13g2
 export NUM_CORES   ?= 4
 
 # The partition comes in as its abstract, so its own modules are not read.
-TOP_MODULES = das_pkg das_top reset_sync sync_2ff clock_gate sram_512x64 \
+TOP_MODULES = das_pkg das_top reset_sync sync_2ff sync_2ff_clear_first \
+              clock_gate sram_512x64 \
               reg_port reg_handshake reg_file sync_agg delay_gen \
               exchange exchange_fifo word_queue tx_pipe
 export VERILOG_FILES = $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
