@@ -209,6 +209,7 @@ Bit   Name         Meaning
 2     CAPTURE      Echo capture in progress
 3     BUSY         Window in progress, including the drain tail and the queues
 4     FLUSHING     Discarding after a window, an abort or a core reset, until the quiet time
+                   (at least 38 cycles after an abort or a core reset)
 5     GO_WAIT      Go token taken, waiting to fire
 8     RESET_SEEN   Set by a core reset; write 1 to clear
 9     DROPPED      A configuration write was dropped during capture or a window; write 1 to clear

@@ -270,6 +270,7 @@ The chip's window state is held in sync_agg. The states are listed below.
 State      Meaning                                                               exch_in_ready
 ========== ===================================================================== ===============
 FLUSH      after a window, reset or abort, for QUIET cycles without a left word  high, discard
+           (at least 38 after a reset or abort)
 IDLE       waiting for the go token; done when armed                             high, discard
 GO_WAIT    token taken, counting (N-1-k) H cycles to the pulse                   high, discard
 CAPTURE    groups capture 1,024 samples                                          low
