@@ -109,14 +109,14 @@ tx_in, tx_out                clk_tx        3.0 ns
 reg_*                        clk_reg       18 ns
 ============================ ============= ====================================================
 
-The timing views come from the routed databases of release 1.3's sign-off run
-(``runs/signoff_run_1_3.rst``), one corner per session.
+The timing views come from the routed databases of release 1.4's sign-off run
+(``runs/signoff_run_1_4.rst``), one corner per session.
 
 Clock insertion delay
 ---------------------
 
 The mean clock arrival at the registers, measured from the clock ports by sign-off on release
-1.3's run, is listed below. Port budgets count from these arrivals.
+1.4's run, is listed below. Port budgets count from these arrivals.
 
 ============= ========= ========== ========== ========== =====================================
 Build         Clock     Slow       Typical    Fast       Measured at
@@ -140,7 +140,7 @@ Power
 
 Power enters on the VDD and VSS pin shapes of the top's grid. The static IR-drop limit of 3% per rail
 is shared as 1.5% inside each partition and 1.5% in the top. The figures below come from sign-off's
-power and IR checks on release 1.3's run, with the activity of the bench's workload.
+power and IR checks on release 1.4's run, with the activity of the bench's workload.
 
 ==================== ============ ============ ============ ==========================
 Build                Power        IR drop VSS  IR drop VDD  Limit
@@ -157,7 +157,7 @@ the flow and the views use 0.064 pF.
 Known limits
 ============
 
-The limits below are known from release 1.3's sign-off run (``runs/signoff_run_1_3.rst``).
+The limits below are known from release 1.4's sign-off run (``runs/signoff_run_1_4.rst``).
 
 * The frozen block's hold slack is +0.026 ns at the fast corner (the address of the left FIFO's
   even SRAM bank), under the 0.05 ns margin that its repair aims for. A chip-level analysis with other

@@ -420,7 +420,7 @@ therefore gives every clock net that feeds only buffers or inverters twice the m
 (305 nets of the top; ``flow/das_top/clock_trunk.tcl``); global routing then needs 0.5 points
 more of its capacity and shows no overflow.
 
-In the sign-off run of release 1.3 (``runs/signoff_run_1_3.rst``) every clock budget holds at
+In the sign-off run of release 1.4 (``runs/signoff_run_1_4.rst``) every clock budget holds at
 both corners in the frozen and the kit-update builds:
 
 ========================== ======================= =======================
@@ -516,7 +516,7 @@ die height                           37.8 (south strip) + 1,859.76 + 601.02 (ban
 die                                  3,993.6 x 2,498.58 um (1.60:1), 9.98 mm2
 ==================================== =========================================================
 
-The cell counts measured on release 1.3's sign-off run (``runs/signoff_run_1_3.rst``) are compared
+The cell counts measured on release 1.4's sign-off run (``runs/signoff_run_1_4.rst``) are compared
 with the statement of work's estimates below. Logic cells are the synthesized gates, flip-flops and
 clock gates, buffers and ties aside, which sign-off's size check holds to the planned figure (the
 ceiling column). Placed cells are sign-off's count of the final database, with the clock tree,

@@ -62,6 +62,10 @@ das_group     92ad7de  sign-off      +0.265    0.000     +0.041   0         0   
 das_top       92ad7de  sign-off      +0.337    0.000     +0.026   0         0     568,633       `signoff_run_1_3`_
 das_group-eco 92ad7de  sign-off      +0.272    0.000     +0.036   0         0     359,522       `signoff_run_1_3`_
 das_top-eco   92ad7de  sign-off      +0.346    0.000     +0.036   0         0     580,073       `signoff_run_1_3`_
+das_group     a9090b0  sign-off      +0.265    0.000     +0.041   0         0     351,736       `signoff_run_1_4`_
+das_top       a9090b0  sign-off      +0.337    0.000     +0.026   0         0     568,633       `signoff_run_1_4`_
+das_group-eco a9090b0  sign-off      +0.272    0.000     +0.036   0         0     359,522       `signoff_run_1_4`_
+das_top-eco   a9090b0  sign-off      +0.346    0.000     +0.036   0         0     580,073       `signoff_run_1_4`_
 ============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
@@ -94,6 +98,7 @@ hold figure is before any repair.
 .. _clock_trim_trial: clock_trim_trial.rst
 .. _signoff_run_1_2: signoff_run_1_2.rst
 .. _signoff_run_1_3: signoff_run_1_3.rst
+.. _signoff_run_1_4: signoff_run_1_4.rst
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst
@@ -125,7 +130,7 @@ Pictures
 
 ``das_group_placed.png`` and ``das_top_placed.png`` show the placed partition and top at commit
 d3a4be2, drawn by ``scripts/layout_picture.py`` from a DEF written out of ``3_place.odb``.
-``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of release 1.3's
-sign-off run (commit 92ad7de, ``signoff_run_1_3.rst``), drawn by ``scripts/layout_picture.py`` from each level's ``6_final.gds``,
+``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of release 1.4's
+sign-off run (commit a9090b0, ``signoff_run_1_4.rst``; the same layout as release 1.3's), drawn by ``scripts/layout_picture.py`` from each level's ``6_final.gds``,
 so the top shows the partitions' layout merged (the top with ``HIDE_LAYERS="TopMetal1
 TopMetal2"``, the partition without TopMetal1).

@@ -8,7 +8,7 @@ channel-group partition (`das_group`) and a top level (`das_top`), with twenty 5
 
 ![Routed top level with the four partitions merged](runs/das_top_routed.png)
 
-The picture shows the routed top level of release 1.3's sign-off run (commit 92ad7de) with the
+The picture shows the routed top level of release 1.4's sign-off run (commit a9090b0) with the
 partitions' layout merged and without the TopMetal1 and TopMetal2 grid: the band along the north
 edge with its four SRAM macros in one row, and under it the four `das_group` partitions from west
 to east, each with its four echo macros in the south half. The routed partition alone is in
@@ -22,10 +22,9 @@ protocol in [doc/model_check.rst](doc/model_check.rst).
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the figures of release 1.3's
-sign-off run: `make -j3 signoff` from a clean checkout of commit efa8aba on 2026-12-23, then again
-at commit 92ad7de in the same folder, which rebuilt the top's closing round and final stage and
-the kit-update top ([record](runs/signoff_run_1_3.rst)). Sign-off figures come from `signoff run` on the
+The targets of the statement of work are listed below against the figures of release 1.4's
+sign-off run: `make -j3 signoff` from a clean checkout of commit a9090b0 on 2026-12-24
+([record](runs/signoff_run_1_4.rst)). Sign-off figures come from `signoff run` on the
 final layouts (extraction at maximum RC for the slow corner, 5% derates, the setup uncertainty);
 the top reads the partition through its timing views. ECO figures are those of the kit-update ECO
 builds, timed with the updated kit at 1.12 and 0.88 times its raised wire capacitance. Logic
@@ -33,7 +32,7 @@ cell counts, outline and the bench figures do not depend on the layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | +0.265 ns (das_group), +0.337 ns (das_top); ECO +0.272 ns (das_group), +0.346 ns (das_top) | sign-off, [record](runs/signoff_run_1_3.rst) |
+| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | +0.265 ns (das_group), +0.337 ns (das_top); ECO +0.272 ns (das_group), +0.346 ns (das_top) | sign-off, [record](runs/signoff_run_1_4.rst) |
 | Hold, fast and slow corners | no negative slack | das_group +0.041 ns (fast), +0.215 ns (slow); das_top +0.026 ns (fast), +0.103 ns (slow); ECO das_group +0.036 ns (fast), +0.223 ns (slow), das_top +0.036 ns (fast), +0.103 ns (slow) | same, [timing note](doc/eco_timing.rst) |
 | Transmit and register clocks | 150 MHz, 25 MHz | met at every corner | same |
 | Flat timing across the hierarchy | no negative slack, both modes and corners | setup +0.347 ns, hold +0.026 ns, across boundaries +0.188 ns at least; ECO setup +0.344 ns, hold +0.036 ns, across boundaries +0.198 ns at least | `scripts/flat_timing.sh`, same |
@@ -53,30 +52,18 @@ cell counts, outline and the bench figures do not depend on the layout.
 | DRC and LVS | clean | clean at every build (862 rules at the partition, 590 at the top) | sign-off drc and lvs |
 | Coverage | 90% of lines and branches | 100% of lines and branches (das_group); 100% of lines, 99.3% of branches (das_top) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (das_group); 30 of 30, 17 of 20 (das_top) | sign-off mutants |
-| Kit update | no banned cell; every target at the raised capacitance; outline, pins and macros unchanged | no banned cell at either level; both ECO builds meet every sign-off check and own check with outline, pins, ports and macros as frozen; `signoff run --release` passes on both; the flow's wire estimates carry the update's factors at both corners (`make kit_update_check`) | [record](runs/signoff_run_1_3.rst), [timing note](doc/eco_timing.rst) |
+| Kit update | no banned cell; every target at the raised capacitance; outline, pins and macros unchanged | no banned cell at either level; both ECO builds meet every sign-off check and own check with outline, pins, ports and macros as frozen; `signoff run --release` passes on both; the flow's wire estimates carry the update's factors at both corners (`make kit_update_check`) | [record](runs/signoff_run_1_4.rst), [timing note](doc/eco_timing.rst) |
 
 ## Status
 
-### Release 1.3
+### Release 1.4
 
-Release 1.3 is what main builds by default. It is release 1.2's flow on mended RTL, constraints
-and estimates (commit efa8aba). The register handshake lowers its request as `reg_ack` rises, so
-a core reset can no longer make the core serve an acknowledged access again or hand its
-acknowledge to the next request. The core reset clears only the first stage of the acknowledge
-synchronizer, so its assertion reaches `clk_reg` state through the second stage. The left credit
-is cleared with the left FIFO outside windows, so words taken in a window's tail and never
-injected no longer hang or shift the next window. Metal5's fitted estimates carry the kit update's
-10%, and the ECO rounds scale them by corner only once. Commit 92ad7de adds a closing round to the
-frozen top's ECO round when it ends with a pin over a limit or a negative slack.
-
-`make -j3 signoff` from a clean checkout of commit efa8aba gave SIGNOFF PASS at das_group and
-das_group-eco; das_top failed `electrical` on one SRAM address pin (0.74 ns against 0.60 ns,
-driven by the round's last hold delay cell) and `record` on its excepted endpoints (4,923 against
-4,926 recorded). That figure was renewed with `signoff run --only exceptions --record` on that
-top, and `make -j3 signoff` at commit 92ad7de in the same folder rebuilt the top's closing round
-and final stage and the kit-update top, and judged all four builds; the kit-update top's excepted
-endpoints were renewed the same way once it was built, before its sign-off reached `record`
-(4,983 against 4,946; [record](runs/signoff_run_1_3.rst)):
+Release 1.4 is what main builds by default: commit a9090b0, release 1.3's design and flow with
+one module per RTL file (`sync_2ff_clear_first` in `rtl/sync_2ff_clear_first.sv`). Its logic is
+release 1.3's: the top's synthesized database is the same file at both commits, and the netlists
+differ only in source-location attributes. `make -j3 signoff` from a clean checkout of commit
+a9090b0 built every level in 2 hours 25 minutes and ended with every step passed, with the
+records of `runs/signoff.csv` unchanged ([record](runs/signoff_run_1_4.rst)):
 
 | Build | `signoff run` | Own checks |
 |---|---|---|
@@ -85,14 +72,26 @@ endpoints were renewed the same way once it was built, before its sign-off reach
 | das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
 | das_top-eco | SIGNOFF PASS, 32 checks, frozen, levels and `record` included | flat timing, clock report, floorplan with frozen macros: pass |
 
-The second make ended with every step passed: SIGNOFF PASS at all four builds and every own check
-passing, in both modes and at both corners (flat timing setup +0.347 ns and hold +0.026 ns; ECO
-+0.344 ns and +0.036 ns). It ran in the first make's folder and after the record renewals, so a
-`make -j3 signoff` from a clean checkout of the release commit, which would give that verdict in
-one run, is still to be made. The partition's layouts changed from release 1.2's only through its
-ECO round's Metal5 estimates. `make handoff` at commit 92ad7de wrote the hand-off views of all
-four builds from this run without rebuilding a stage, and the integration notes give this run's
-figures. `signoff run --release` gave SIGNOFF PASS on both ECO builds (31 and 32 checks).
+By the statement of work release 1.4 is **signed off**: one `make signoff` from a clean checkout
+gave SIGNOFF PASS at every level and every own script passed. The final databases of all four
+builds are byte for byte those of release 1.3's sign-off run, so every figure is release 1.3's. `signoff run --release` gave SIGNOFF PASS on both ECO builds of
+this run (31 and 32 checks), and `make handoff` at commit a9090b0 wrote the hand-off views of all
+four builds from it without rebuilding a stage.
+
+### Release 1.3
+
+Release 1.3 is release 1.2's flow on mended RTL, constraints and estimates (commit efa8aba), with
+a closing round after the frozen top's ECO round (commit 92ad7de). The register handshake lowers
+its request as `reg_ack` rises, so a core reset can no longer make the core serve an acknowledged
+access again or hand its acknowledge to the next request. The core reset clears only the first
+stage of the acknowledge synchronizer, so its assertion reaches `clk_reg` state through the second
+stage. The left credit is cleared with the left FIFO outside windows, so words taken in a window's
+tail and never injected no longer hang or shift the next window. Metal5's fitted estimates carry
+the kit update's 10%, and the ECO rounds scale them by corner only once. A top's ECO round that
+ends with a pin over a limit or a negative slack is followed by a closing round. `make -j3
+signoff` at commit 92ad7de, in the folder of a clean-checkout make of efa8aba and after two
+excepted-endpoint renewals, gave SIGNOFF PASS at all four builds with every own check passing
+([record](runs/signoff_run_1_3.rst)). To rebuild release 1.3, check out bbe3064, which holds its records.
 
 ### Release 1.2
 
@@ -192,12 +191,12 @@ that a report or a test gave:
 
 ### What main builds
 
-Main builds release 1.3 by default (`TOP_FLOW=1.1`, `TOP_CLOCK_TRIM=1`). The make variable
+Main builds release 1.4 by default (`TOP_FLOW=1.1`, `TOP_CLOCK_TRIM=1`). The make variable
 `TOP_FLOW` (Makefile) selects the flow:
 
 | `TOP_FLOW` | Flow | Sign-off run |
 |---|---|---|
-| 1.1 (default) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | `runs/signoff_run_1_3.rst` (with `TOP_CLOCK_TRIM=1`); on earlier RTL `runs/signoff_run_1_2.rst` and `runs/signoff_run_1_1.rst` (with `TOP_CLOCK_TRIM=0`) |
+| 1.1 (default) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | `runs/signoff_run_1_4.rst` (with `TOP_CLOCK_TRIM=1`); on earlier RTL `runs/signoff_run_1_3.rst`, `runs/signoff_run_1_2.rst` and `runs/signoff_run_1_1.rst` (with `TOP_CLOCK_TRIM=0`) |
 | 1.0 | release 1.0, as built from commit af47011 | run of record, `runs/signoff_run.rst` |
 
 `TOP_CLOCK_TRIM=1`, the default with flow 1.1, adds to it: each partition's insertion delay
@@ -232,15 +231,12 @@ Open points:
   `runs/signoff.csv` are renewed at maximum and minimum RC on release 1.1's ECO builds
   (`runs/signoff_run_1_1.rst`) and on release 1.2's; the ECO figures of the release 1.0 and 1.1
   tables are at nominal RC.
-- Release 1.3's second make (commit 92ad7de) ran in the folder of the clean-checkout make of
-  commit efa8aba, after a record renewal on the first make's top; a clean-checkout make of
-  92ad7de, which would give the verdicts in one run, has not been run. The partition rounds have
-  no closing round; both ended clean in release 1.3.
+- The partition rounds have no closing round; both ended clean in release 1.4.
 - The ECO rounds' log line for the Metal5 estimate gives the value in F/m under a `pF/um` label
   (`flow/lib/eco.tcl`). The value is right; the label was left, since the file is a stage input of
   every ECO round.
 - The rounds' last hold step puts delay cells on endpoints after the round's slew repair, and can
-  leave a pin over its slew limit, as on the frozen top of release 1.3's first make; the closing
+  leave a pin over its slew limit, as on the frozen top of release 1.4; the closing
   round repairs it, but the step itself does not check slew.
 - The resizer counts antenna diodes as fanout, and sign-off does not: in release 1.2's kit-update
   top that put a fanout buffer on a 1,335 um net whose 8 loads had four diodes, which the closing
