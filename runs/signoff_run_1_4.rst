@@ -93,6 +93,10 @@ this run's partition views, in a folder of its own, and compared with this run's
   (``rtl/sync_2ff.sv:43`` and ``:51`` against ``rtl/sync_2ff_clear_first.sv:19`` and ``:27``).
   With the ``src`` lines left out the two netlists are equal.
 
+Against the builds of release 1.3's second make (commit 92ad7de), still on the machine, the
+``1_synth.odb`` files are the same at both levels (das_group 7cee4ea8, das_top 96a3fd6c), and the
+``1_2_yosys.v`` netlists of both levels are equal with the ``src`` lines left out.
+
 The final databases of this run are the same files as those of release 1.3's second make
 (commit 92ad7de), which were still on the machine:
 
