@@ -74,9 +74,10 @@ records of `runs/signoff.csv` unchanged ([record](runs/signoff_run_1_4.rst)):
 
 By the statement of work release 1.4 is **signed off**: one `make signoff` from a clean checkout
 gave SIGNOFF PASS at every level and every own script passed. The final databases of all four
-builds are byte for byte those of release 1.3's sign-off run, so every figure is release 1.3's. `signoff run --release` gave SIGNOFF PASS on both ECO builds of
-this run (31 and 32 checks), and `make handoff` at commit a9090b0 wrote the hand-off views of all
-four builds from it without rebuilding a stage.
+builds are byte for byte those of release 1.3's sign-off run, so every figure is release 1.3's.
+`signoff run --release` gave SIGNOFF PASS on both ECO builds of this run (31 and 32 checks), and
+`make handoff` at commit a9090b0 wrote the hand-off views of all four builds from it without
+rebuilding a stage.
 
 ### Release 1.3
 
@@ -91,7 +92,8 @@ the kit update's 10%, and the ECO rounds scale them by corner only once. A top's
 ends with a pin over a limit or a negative slack is followed by a closing round. `make -j3
 signoff` at commit 92ad7de, in the folder of a clean-checkout make of efa8aba and after two
 excepted-endpoint renewals, gave SIGNOFF PASS at all four builds with every own check passing
-([record](runs/signoff_run_1_3.rst)). To rebuild release 1.3, check out bbe3064, which holds its records.
+([record](runs/signoff_run_1_3.rst)). To rebuild release 1.3, check out bbe3064, which holds its
+records.
 
 ### Release 1.2
 
