@@ -1,30 +1,20 @@
 # ============================================================================
-# antenna.tcl  Antenna diodes at the partitions' pins
+# antenna.tcl  Antenna diodes at the partitions' and the macros' pins
 # ============================================================================
-
 # The partition's abstract carries no antenna values, so a top net into a
 # partition input, or out of a partition output into a top gate, can break
-# the antenna rule inside the layout while the top's own check passes. Each
-# such gate gets a diode beside it before global routing.
+# the antenna rule inside the layout while the top's own check passes. Before
+# global routing, each partition input that a top cell or a port drives gets
+# a diode at its pin, each top gate that a partition output drives gets one
+# beside it, and each signal input of a macro gets one at its pin
+# (flow/lib/antenna.tcl).
+#
+# A chain net from one copy to the next has only partition pins. It gets no
+# diode here, since the channel that it crosses holds no cells: the
+# partition puts a diode at each of its own input pins and beside each gate
+# that the pin drives (flow/das_group/antenna.tcl).
 
-# The flow sources this file inside a procedure, so the variables that the
-# procedure below reads are global.
-global block diode count
-set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-if {$diode eq "NULL"} {
-  error "antenna: no sg13g2_antennanp"
-}
-
-set count 0
-proc add_diode {net x y} {
-  global block diode count
-  set inst [odb::dbInst_create $block $diode "partition_diode_$count"]
-  incr count
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
+source $::env(PROJECT_ROOT)/flow/lib/antenna.tcl
 
 # Nets whose every pin is a partition pin
 proc partition_to_partition {net} {
@@ -32,46 +22,44 @@ proc partition_to_partition {net} {
     return 0
   }
   foreach pin [$net getITerms] {
-    if {![[[$pin getInst] getMaster] isBlock]} {
+    if {![antenna::is_block [$pin getInst]]} {
       return 0
     }
   }
   return 1
 }
 
-foreach partition [$block getInsts] {
+set count 0
+foreach partition [[ord::get_db_block] getInsts] {
   if {[[$partition getMaster] getName] ne "das_group"} {
     continue
   }
   foreach pin [$partition getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {![antenna::signal $net]} {
       continue
     }
 
-    # Partition inputs. A chain net from one copy to the next crosses only
-    # its channel on Metal3 and gets no diode, since the channel holds no
-    # cells and the wire is too short to break the ratio.
+    # Partition inputs
     if {[$pin isInputSignal]} {
-      if {[partition_to_partition $net]} {
-        continue
+      if {![partition_to_partition $net]} {
+        incr count [antenna::at_pin $net $pin partition_diode]
       }
-      lassign [$pin getAvgXY] ok x y
-      add_diode $net $x $y
       continue
     }
 
     # Top gates that partition outputs drive
     foreach load [$net getITerms] {
       set cell [$load getInst]
-      if {[$load isInputSignal] && ![[$cell getMaster] isBlock]} {
-        set box [$cell getBBox]
-        add_diode $net [$box xMax] [$box yMin]
+      if {[$load isInputSignal] && ![antenna::is_block $cell] && ![antenna::is_diode $cell]} {
+        antenna::beside_gate $net $load partition_diode
+        incr count
       }
     }
   }
 }
-puts "antenna: $count diodes at partition pins"
+set macros [antenna::macro_inputs RM_IHPSG13_1P_512x64_c2_bm_bist macro_diode]
+puts "antenna: $count diodes at partition pins, $macros at macro inputs"
 
 global_connect
 detailed_placement
