@@ -141,8 +141,8 @@ GROUP_DETAIL_INPUTS    := flow/das_group/resize.tcl
 GROUP_VIEW_INPUTS      := flow/lib/abstract.tcl
 GROUP_CLOCK_INPUTS     := $(GROUP_LAYOUT) flow/das_group/clock_taps.tcl flow/das_group/clock.tcl
 GROUP_ROUTE_INPUTS     := flow/das_group/route.tcl flow/das_group/antenna.tcl flow/lib/antenna.tcl
-GROUP_DRT_INPUTS       :=
-GROUP_ECO_INPUTS       := flow/lib/eco.tcl flow/lib/layer_rc.tcl
+GROUP_DRT_INPUTS       := flow/lib/antenna_margin.tcl flow/lib/antenna.tcl
+GROUP_ECO_INPUTS       := flow/lib/eco.tcl flow/lib/layer_rc.tcl flow/lib/antenna.tcl
 GROUP_FINAL_INPUTS     :=
 
 GROUP_SYNTH_KEY     := $(call key,,$(GROUP_SYNTH_INPUTS))
@@ -395,9 +395,11 @@ include flow/eco/eco.mk
 # stands last, because make expands the stage stamps in a rule's
 # prerequisites when it reads the rule.
 
-.PHONY: ci ci_top_function ci_group_function ci_group_early ci_top_early ci_top_early_run
+.PHONY: ci ci_top_function ci_group_function ci_group_early ci_top_early ci_top_early_run \
+        antenna_check_test
 
-ci: ci_top_function ci_group_function das_group_check_global ci_group_early ci_top_early
+ci: ci_top_function ci_group_function das_group_check_global ci_group_early ci_top_early \
+    antenna_check_test
 	@echo "CI: all checks passed"
 
 ci_top_function:
@@ -416,6 +418,19 @@ ci_top_early: $(GROUP_DETAIL)
 
 ci_top_early_run: $(TOP_SYNTH)
 	signoff run signoff/das_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/das_top_early
+
+# The GDS antenna check on three small layouts (tests/antenna/cases.py): a
+# long wire on a gate's input fails, a diode on the wire passes, and a diode
+# that only Metal2 joins to the Metal1 wire fails.
+ANTENNA_CASES := $(CI)/antenna
+antenna_check_test:
+	klayout -b -r tests/antenna/cases.py -rd library=$(KIT)/gds/sg13g2_stdcell.gds -rd output=$(ANTENNA_CASES)
+	@for expected in long_wire:1 diode_on_metal1:0 diode_on_metal2:1; do \
+	  name=$${expected%:*}; \
+	  scripts/antenna_gds.sh -o $(ANTENNA_CASES)/$$name -j 2 $(ANTENNA_CASES)/$$name.gds $$name > $(ANTENNA_CASES)/$$name.log 2>&1; \
+	  status=$$?; tail -1 $(ANTENNA_CASES)/$$name.log; \
+	  if [ $$status -ne $${expected#*:} ]; then echo "antenna check test: $$name gave exit $$status"; exit 1; fi; \
+	done; echo "antenna check test: every case as expected"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -436,9 +451,10 @@ FAILURES := $(CHECKS)/failures.txt
 failed    = || echo "$(1)" >> $(FAILURES)
 
 .PHONY: signoff signoff_start signoff_group signoff_top signoff_group_eco_build \
-        signoff_group_eco signoff_top_eco_build signoff_top_eco signoff_checks signoff_checks_eco
+        signoff_group_eco signoff_top_eco_build signoff_top_eco signoff_checks signoff_checks_eco \
+        signoff_antenna signoff_antenna_eco
 
-signoff: signoff_checks signoff_checks_eco
+signoff: signoff_checks signoff_checks_eco signoff_antenna signoff_antenna_eco
 	@echo "make signoff: sign-off verdicts"
 	@grep -H '^SIGNOFF' $(CHECKS)/signoff_*.log || echo "make signoff: a sign-off log has no verdict" >> $(FAILURES)
 	@if [ -s $(FAILURES) ]; then echo "make signoff: failed:"; cat $(FAILURES); exit 1; fi
@@ -475,6 +491,20 @@ signoff_checks: signoff_top
 	  $(OPENROAD) scripts/check_floorplan.tcl $(call failed,floorplan das_group routed)
 	CHECK_DATABASE=$(TOP_RESULTS)/6_final.odb CHECK_CONFIG=$(TOP_CONFIG) \
 	  $(TOP_OPENROAD) scripts/check_top.tcl $(call failed,floorplan das_top)
+
+# Antenna ratios of the top's GDS, which holds the partitions' and the macros'
+# layouts (scripts/antenna_gds.sh); over half an hour each
+ANTENNA_THREADS := 4
+
+signoff_antenna: $(TOP_FINAL) | signoff_start
+	scripts/antenna_gds.sh -o $(CHECKS)/antenna_das_top -j $(ANTENNA_THREADS) \
+	  $(TOP_RESULTS)/6_final.gds das_top $(TOP_RESULTS)/6_final.odb $(GROUP_RESULTS)/6_final.odb \
+	  $(call failed,antenna GDS das_top)
+
+signoff_antenna_eco: signoff_top_eco_build
+	scripts/antenna_gds.sh -o $(CHECKS)/antenna_das_top_eco -j $(ANTENNA_THREADS) \
+	  $(ECO_TOP_RESULTS)/6_final.gds das_top $(ECO_TOP_RESULTS)/6_final.odb $(ECO_GROUP_RESULTS)/6_final.odb \
+	  $(call failed,antenna GDS das_top ECO)
 
 # Kit-update ECO builds
 signoff_group_eco_build: $(GROUP_FINAL) | signoff_start

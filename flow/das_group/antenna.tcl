@@ -18,3 +18,6 @@ puts "antenna: $ports diodes at input pins and their gates, $macros at macro inp
 global_connect
 detailed_placement
 check_placement
+
+# The flow's repair after global routing aims below the limits
+antenna::use_margin

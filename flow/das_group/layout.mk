@@ -11,6 +11,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # channel by taps placed before the tree is built.
 export PRE_CTS_TCL = $(GROUP_DIR)/clock_taps.tcl
 
+# The antenna repair after detailed routing aims below the limits.
+export PRE_DETAIL_ROUTE_TCL = $(LIBRARY_DIR)/antenna_margin.tcl
+
 # Repair margins
 # Sign-off extracts the slow corner at the maximum RC, above the flow's
 # estimates, so the first routed partition missed setup by 0.28 ns on the echo

@@ -64,3 +64,6 @@ puts "antenna: $count diodes at partition pins, $macros at macro inputs"
 global_connect
 detailed_placement
 check_placement
+
+# The flow's repair after global routing aims below the limits
+antenna::use_margin

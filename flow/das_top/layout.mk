@@ -13,6 +13,8 @@ export PRE_CTS_TCL = $(TOP_DIR)/clock_taps.tcl
 export PRE_GLOBAL_ROUTE_TCL         = $(TOP_DIR)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The antenna repair after detailed routing aims below the limits.
+export PRE_DETAIL_ROUTE_TCL         = $(LIBRARY_DIR)/antenna_margin.tcl
 
 # Plain fill only, because the kit's decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

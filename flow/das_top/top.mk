@@ -72,8 +72,8 @@ TOP_CLOCK_KEY     := $(call key,$(TOP_DETAIL_KEY) flow $(TOP_FLOW)$(if $(filter 
                        flow/das_top/clock_arrivals.tcl \
                        $(TOP_CLOCK_REPORT_INPUTS) $(TOP_TRUNK_INPUTS))
 TOP_ROUTE_KEY     := $(call key,$(TOP_CLOCK_KEY),flow/das_top/antenna.tcl flow/lib/antenna.tcl)
-TOP_DRT_KEY       := $(call key,$(TOP_ROUTE_KEY),)
-TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY)$(ECO_FLOW_KEY),flow/lib/eco.tcl flow/lib/layer_rc.tcl \
+TOP_DRT_KEY       := $(call key,$(TOP_ROUTE_KEY),flow/lib/antenna_margin.tcl)
+TOP_ECO_KEY       := $(call key,$(TOP_DRT_KEY)$(ECO_FLOW_KEY),flow/lib/eco.tcl flow/lib/layer_rc.tcl flow/lib/antenna.tcl \
                        $(TOP_TRIM_INPUTS))
 TOP_CLOSE_KEY     := $(call key,$(TOP_ECO_KEY) closing,)
 TOP_FINAL_KEY     := $(call key,$(TOP_CLOSE_KEY),)

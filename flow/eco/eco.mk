@@ -17,9 +17,9 @@ KIT_UPDATE_LIBERTY_fast := $(KIT_UPDATE)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 KIT_UPDATE_DONT_USE     := $(KIT_DONT_USE) $(KIT_UPDATE_BANNED)
 
 ECO_SWAP_INPUTS   := flow/eco/swap_banned.tcl flow/eco/swap_route.tcl flow/eco/kit_update.py \
-                     flow/eco/kit_update.mk
+                     flow/eco/kit_update.mk flow/lib/antenna.tcl
 ECO_PROOF_INPUTS  := flow/eco/swap_banned.tcl flow/eco/equiv.tcl flow/eco/equiv.ys
-ECO_REPAIR_INPUTS := flow/lib/eco.tcl flow/lib/layer_rc.tcl
+ECO_REPAIR_INPUTS := flow/lib/eco.tcl flow/lib/layer_rc.tcl flow/lib/antenna.tcl
 ECO_SWAP_CHECK    := $(MAKE) --no-print-directory swap_check
 
 # ----------------------------------------------------------------------------

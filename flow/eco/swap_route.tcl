@@ -109,9 +109,10 @@ proc route {} {
 set route_violations unknown
 route
 
-# Antennas
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# Antennas, repaired below the limits (flow/lib/antenna.tcl)
+source [file join [file dirname [info script]] .. lib antenna.tcl]
+antenna::use_margin
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
   route
 }
 puts "eco: swap route violations $route_violations, antenna nets [check_antennas]"

@@ -13,11 +13,73 @@
 # Each procedure returns the number of diodes it added. The diodes of each
 # kind carry their own name prefix, so that the layout and the reports tell
 # them from the repair's ANTENNA_ cells.
+#
+# The router's model of a net's area differs a little from the GDS's: in
+# release 1.4's partition the input of buffer wire6366 had a cumulative ratio
+# of 199.99 on Metal2 by check_antennas and 200.5 in the GDS, which counts the
+# cell's own Metal1. The repair's -ratio_margin lowers only the partial
+# ratios, which this kit gives for the vias alone, and leaves the cumulative
+# ratio of the metals at 200. antenna::use_margin makes every later
+# repair_antennas of the session repair to the margin below both: it lowers
+# each layer's cumulative ratio in the database's technology for the call,
+# and sets it back after, so that the database keeps the kit's values and
+# check_antennas still judges at the limits.
 
 namespace eval antenna {
-  variable count 0
-  # Pins that have a diode at them, by their database id
-  variable done [dict create]
+  # Diodes made in this session, and the pins that have a diode at them, by
+  # their database id; kept when the file is read again
+  variable count
+  variable done
+  if {![info exists count]} {
+    set count 0
+    set done [dict create]
+  }
+  # Percent below the technology's ratios that repair_antennas aims at
+  variable margin 10
+}
+
+# Lower each layer's cumulative antenna ratio by the margin; returns what
+# antenna::restore needs to set them back
+proc antenna::tighten {} {
+  variable margin
+  set saved {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    set ratio [$rule getCAR]
+    if {$ratio > 0} {
+      lappend saved $rule $ratio
+      $rule setCAR [expr {$ratio * (1.0 - $margin / 100.0)}]
+    }
+  }
+  return $saved
+}
+
+proc antenna::restore {saved} {
+  foreach {rule ratio} $saved {
+    $rule setCAR $ratio
+  }
+}
+
+proc antenna::use_margin {} {
+  if {[info commands ::antenna::repair_to_limit] ne ""} {
+    return
+  }
+  rename ::repair_antennas ::antenna::repair_to_limit
+  proc ::repair_antennas {args} {
+    if {"-ratio_margin" ni $args} {
+      set args [linsert $args 0 -ratio_margin $::antenna::margin]
+    }
+    set saved [antenna::tighten]
+    try {
+      return [::antenna::repair_to_limit {*}$args]
+    } finally {
+      antenna::restore $saved
+    }
+  }
+  puts "antenna: repair_antennas aims $::antenna::margin% below the limits"
 }
 
 proc antenna::master {} {

@@ -482,9 +482,12 @@ set route_violations unknown
 route
 
 # Antenna repair and fill
-# Rerouted long nets can break the antenna rules again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# Rerouted long nets can break the antenna rules again. The repair aims below
+# the limits (flow/lib/antenna.tcl) and reports whether it found a net to
+# repair.
+source [file join [file dirname [info script]] antenna.tcl]
+antenna::use_margin
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
   route
 }
 puts "eco: route violations $route_violations, antenna nets [check_antennas]"
