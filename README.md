@@ -273,7 +273,7 @@ The project needs the tools below, all installed on the chip machine.
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | floorplan, placement, clock tree, routing |
 | Yosys (with `read_slang`) | synthesis |
 | Verilator, Icarus Verilog | testbench, scan and reset simulations |
-| KLayout | layout pictures |
+| KLayout | layout pictures; the antenna check of the final GDS (`scripts/antenna_gds.sh`) |
 | Python 3 with NumPy | reference model and vector generator |
 | rumur (Debian package) | Murphi model checking, `make model`, outside CI |
 | IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) | cells, SRAM macros |
@@ -285,9 +285,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the partition flow
-through global placement with the floorplan and scan check, and `signoff run --early` on both
+through global placement with the floorplan and scan check, `signoff run --early` on both
 levels (the top's on its synthesized netlist, with the partition's views from its placed
-database). It took 9.1 minutes from a clean checkout at commit 5a73c30, with an empty HOME.
+database), and the antenna check on three small layouts, which must fail, pass and fail
+(`make antenna_check_test`, `tests/antenna/cases.py`). It took 9.1 minutes from a clean checkout at commit 5a73c30, with an empty HOME.
 
 Other targets:
 
@@ -308,8 +309,10 @@ level and across levels (`scripts/clock_report.sh`), the scan shift simulation o
 netlists (`scripts/scan_flush.sh`), the four-state reset check (`scripts/reset_xcheck.sh`), and
 the floorplan, pin and chain checks of the routed levels (`scripts/check_floorplan.tcl`,
 `scripts/check_top.tcl`; for the ECO builds with the macro placement held to the frozen database
-by `scripts/frozen_macros.tcl`). Flat timing and the clock reports run on the ECO builds too; the
-scan and reset simulations read the frozen netlists only. Every step runs when one before it
+by `scripts/frozen_macros.tcl`), and the antenna check of each top's final GDS, which holds the
+partitions' and the macros' layouts (`scripts/antenna_gds.sh`, below). Flat timing, the clock
+reports and the antenna check run on the ECO builds too; the scan and reset simulations read the
+frozen netlists only. Every step runs when one before it
 fails, and the target fails at the end if any did; each sign-off log is in `build/checks/`.
 With `-j3` the partition's sign-off and ECO build run beside the top's layout, and the top's
 sign-off beside its ECO build. The run of record took 4 h 36 min at eight threads a flow
@@ -318,3 +321,26 @@ sign-off beside its ECO build. The run of record took 4 h 36 min at eight thread
 rules and LVS). Detailed routing and the swap's reroute take most of each build.
 
 `build/` is where every run writes. It may be a link to a folder outside the checkout.
+
+### Antenna check of the GDS
+
+Sign-off's antenna check reads the routed database, in which a macro or a partition is an
+abstract, so the metal and gates inside them are not counted; the kit's `antenna.drc` counts them,
+but it takes a driver or a diode to protect every layer of a net once any metal joins it.
+`scripts/antenna_gds.sh GDS TOPCELL [ODB ...]` runs a copy of the kit's deck, written at run time
+into the output folder by three edits that must each take, in which a driver or a diode protects a
+gate only from the metal layer on which it joins the gate's net. Every item that the deck reports
+fails the check: the limits are the technology's (200 for metal and vias without a diode).
+`scripts/antenna_report.py` lists each gate with the rules it breaks, the ratio of each layer,
+and, given the databases, the cell under it and the nets on its inputs. `make signoff` runs it on
+both tops' GDS (`build/checks/antenna_das_top*/report.txt`), at four threads each.
+
+The flow protects the nets that cross a block's edge before global routing
+(`flow/lib/antenna.tcl`): the partition puts a diode at each of its input pins and beside each
+gate that the pin drives (`flow/das_group/antenna.tcl`), the top puts one at each partition input
+that a top cell or a port drives and beside each top gate that a partition output drives
+(`flow/das_top/antenna.tcl`), and both levels put one at each signal input of an echo macro. A
+macro input that a tie cell holds has its own tie beside it and gets no diode. Every antenna
+repair of the flow and of the ECO rounds aims 10% below the technology's ratios: the router's
+model of a net's area differs a little from the GDS's, and the repair's own `-ratio_margin` does
+not lower the cumulative ratios, which are this kit's only metal limits.
