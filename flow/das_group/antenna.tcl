@@ -1,14 +1,15 @@
 # ============================================================================
 # antenna.tcl  Antenna diodes at the partition's inputs and the macros'
 # ============================================================================
-# Sourced at the end of route.tcl, before global routing. The top's nets end
-# on the partition's pins, and the top sees only its abstract, so the
-# partition protects its own inputs: a diode at each input pin and one
-# beside each gate that the input drives. Each signal input of an echo macro
-# gets a diode at its pin too, since the macro's own wire and gates add to
-# the net's ratio in the GDS; its tied inputs have a tie cell each beside
-# them (flow/lib/antenna.tcl).
+# PRE_GLOBAL_ROUTE_TCL of the partition (layout.mk): the routing capacity of
+# route.tcl, then the diodes. The top's nets end on the partition's pins, and
+# the top sees only its abstract, so the partition protects its own inputs: a
+# diode at each input pin and one beside each gate that the input drives. Each
+# signal input of an echo macro gets a diode at its pin too, since the macro's
+# own wire and gates add to the net's ratio in the GDS; its tied inputs have a
+# tie cell each beside them (flow/lib/antenna.tcl).
 
+source $::env(PROJECT_ROOT)/flow/das_group/route.tcl
 source $::env(PROJECT_ROOT)/flow/lib/antenna.tcl
 
 set ports  [antenna::port_inputs input_diode]

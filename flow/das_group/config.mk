@@ -108,7 +108,7 @@ export SKIP_REPORT_METRICS    = 1
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL         = $(GROUP_DIR)/route.tcl
+# Global routing reads flow/das_group/antenna.tcl, set in layout.mk.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

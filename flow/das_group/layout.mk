@@ -11,7 +11,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # channel by taps placed before the tree is built.
 export PRE_CTS_TCL = $(GROUP_DIR)/clock_taps.tcl
 
-# The antenna repair after detailed routing aims below the limits.
+# Global routing: the routing capacity (route.tcl, which the ECO rounds read
+# too), then the antenna diodes (antenna.tcl reads route.tcl first). The
+# antenna repair after detailed routing aims below the limits.
+export PRE_GLOBAL_ROUTE_TCL = $(GROUP_DIR)/antenna.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LIBRARY_DIR)/antenna_margin.tcl
 
 # Repair margins

@@ -13,6 +13,3 @@ set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
-
-# Antenna diodes at the partition's inputs and the macros' inputs
-source $::env(PROJECT_ROOT)/flow/das_group/antenna.tcl

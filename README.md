@@ -211,10 +211,13 @@ flow on the current RTL (release 1.1 itself is commit 7d7b182). With either sett
 round is followed by a closing round when it ends with a negative slack or a pin over a limit
 (`flow/das_top/top.mk`, `flow/eco/eco.mk`).
 
-At 1.0 every stage runs release 1.0's steps on the current RTL. The flow's stage inputs equal
-af47011's except `flow/lib/eco.tcl`, `flow/lib/layer_rc.tcl` and the top's clock scripts, whose 1.1
-and `TOP_CLOCK_TRIM` steps sit behind the variables, and the top's closing round, which a clean
-round skips.
+At 1.0 every stage runs release 1.0's steps on the current RTL, with the antenna diodes and
+repair margin of both flow versions (README, Antenna check of the GDS). The flow's stage inputs
+equal af47011's except the antenna files (`flow/lib/antenna.tcl`, `flow/lib/antenna_margin.tcl`,
+`flow/das_group/antenna.tcl`, `flow/das_top/antenna.tcl`, and the lines that read them),
+`flow/lib/eco.tcl`, `flow/lib/layer_rc.tcl` and the top's clock scripts, whose 1.1 and
+`TOP_CLOCK_TRIM` steps sit behind the variables, and the top's closing round, which a clean round
+skips.
 Repeated at 1.0 with the edited file, the partition's ECO round wrote a database byte for byte
 equal to the one before; the top's was not repeated. To rebuild release 1.0 from its own files,
 check out af47011.
