@@ -51,11 +51,16 @@ categories = category_names(root)
 if not categories:
     finish(1, "antenna_gds: FAIL, the report holds no rule category")
 
+# Each item lies in a cell of the layout, in that cell's coordinates: the top
+# cell, or a hardened block when the whole net lies inside one (the item then
+# stands for every copy of the block)
+top_cell = (root.findtext("top-cell") or "").strip("'")
 items = []
 for item in root.findall("./items/item"):
     category = (item.findtext("category") or "").strip("'")
+    cell = (item.findtext("cell") or top_cell).strip("'")
     values = [(value.text or "").strip() for value in item.findall("./values/value")]
-    items.append((category, values))
+    items.append((category, cell, values))
 
 # Place of an item: the middle of the first polygon or box among its values;
 # its figures: the properties that the deck put on the gate, by name
@@ -139,11 +144,15 @@ def cell_at(block, x, y, path=""):
     return None, None
 
 
-def describe(x, y):
+def describe(cell, x, y):
     if top is None:
         return ""
-    scale = top.getDbUnitsPerMicron()
-    name, inst = cell_at(top, x * scale, y * scale)
+    block = top if cell == top_cell else blocks.get(cell)
+    if block is None:
+        return f" in cell {cell}, whose database is not loaded"
+    scale = block.getDbUnitsPerMicron()
+    path = "" if block is top else f"{cell}:"
+    name, inst = cell_at(block, x * scale, y * scale, path)
     if inst is None:
         return " under no cell"
     if inst.getMaster().isBlock():
@@ -159,7 +168,7 @@ def describe(x, y):
 # ----------------------------------------------------------------------------
 
 counts = {}
-for category, _ in items:
+for category, _, _ in items:
     counts[category] = counts.get(category, 0) + 1
 lines.append(f"antenna_gds: {len(categories)} rule categories, {len(items)} items")
 for category in sorted(counts):
@@ -168,9 +177,9 @@ for category in sorted(counts):
 # One line for each gate: the rules that it breaks with their ratios, and
 # the ratio of each layer that adds to them
 gates = {}
-for category, values in items:
+for category, cell, values in items:
     middle = place(values)
-    gate = gates.setdefault(middle, {"rules": [], "layers": {}, "other": []})
+    gate = gates.setdefault((cell, middle), {"rules": [], "layers": {}, "other": []})
     found = properties(values)
     ratio = judged(category, found)
     gate["rules"].append(f"{category} {ratio:.1f}" if ratio is not None else category)
@@ -180,16 +189,29 @@ for category, values in items:
     if not found:
         gate["other"] += [value for value in values if not value.startswith(("polygon", "box"))]
 
-lines.append(f"antenna_gds: {len(gates)} gates")
-for index, (middle, gate) in enumerate(sorted(gates.items(), key=lambda entry: entry[0] or (0, 0))):
-    if index == args.limit:
-        lines.append(f"  ... {len(gates) - args.limit} more gates not listed")
-        break
-    where = f"at {middle[0]:.3f} {middle[1]:.3f}" if middle else "at no place"
-    named = describe(*middle) if middle else ""
+# Gates of one cell that break the same rules by the same ratios share a
+# line, which names the first of them and their number
+merged = {}
+for (cell, middle), gate in sorted(gates.items(), key=lambda entry: (entry[0][0], entry[0][1] or (0, 0))):
+    frame = "" if cell == top_cell else f" of {cell}"
+    where = f"at {middle[0]:.3f} {middle[1]:.3f}{frame}" if middle else f"at no place{frame}"
+    named = describe(cell, *middle) if middle else ""
     layers = " ".join(f"{layer} {value:.1f}" for layer, value in gate["layers"].items())
-    lines.append(f"  {where}{named}: {', '.join(gate['rules'])}; layers {layers or 'none'}"
-                 + (f"; {' '.join(gate['other'])}" if gate["other"] else ""))
+    text = (f"{', '.join(gate['rules'])}; layers {layers or 'none'}"
+            + (f"; {' '.join(gate['other'])}" if gate["other"] else ""))
+    key = (named, text) if named else (where, text)
+    if key in merged:
+        merged[key][1] += 1
+    else:
+        merged[key] = [where, 1]
+
+lines.append(f"antenna_gds: {len(gates)} gates on {len(merged)} lines")
+for index, ((named, text), (where, number)) in enumerate(merged.items()):
+    if index == args.limit:
+        lines.append(f"  ... {len(merged) - args.limit} more lines not listed")
+        break
+    gates_text = f" ({number} gates)" if number > 1 else ""
+    lines.append(f"  {where}{named if named.startswith(' ') else ''}{gates_text}: {text}")
 
 if items:
     finish(1, f"antenna_gds: FAIL, {len(items)} items over the limits")
