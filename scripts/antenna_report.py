@@ -205,7 +205,7 @@ for (cell, middle), gate in sorted(gates.items(), key=lambda entry: (entry[0][0]
     else:
         merged[key] = [where, 1]
 
-lines.append(f"antenna_gds: {len(gates)} gates on {len(merged)} lines")
+lines.append(f"antenna_gds: {len(gates)} gates on {len(merged)} line{'' if len(merged) == 1 else 's'}")
 for index, ((named, text), (where, number)) in enumerate(merged.items()):
     if index == args.limit:
         lines.append(f"  ... {len(merged) - args.limit} more lines not listed")
