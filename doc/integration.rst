@@ -109,58 +109,62 @@ tx_in, tx_out                clk_tx        3.0 ns
 reg_*                        clk_reg       18 ns
 ============================ ============= ====================================================
 
-The timing views come from the routed databases of release 1.4's sign-off run
-(``runs/signoff_run_1_4.rst``), one corner per session.
+The timing views come from the routed databases of release 1.5's sign-off run
+(``runs/signoff_run_1_5.rst``), one corner per session.
 
 Clock insertion delay
 ---------------------
 
 The mean clock arrival at the registers, measured from the clock ports by sign-off on release
-1.4's run, is listed below. Port budgets count from these arrivals.
+1.5's run (the mean of the arrivals that its timing reports list for each clock's registers), is
+listed below. Port budgets count from these arrivals.
 
 ============= ========= ========== ========== ========== =====================================
 Build         Clock     Slow       Typical    Fast       Measured at
 ============= ========= ========== ========== ========== =====================================
-das_top       clk_core  5.011 ns   3.188 ns   2.208 ns   the top's 4,376 core registers
-das_top       clk_tx    1.651 ns   1.056 ns   0.722 ns   194 transmit registers
-das_top       clk_reg   0.826 ns   0.514 ns   0.337 ns   87 register-port registers
-das_group     clk_core  2.618 ns   1.660 ns   1.130 ns   its 1,681 registers, from its clock pin
-das_group-eco clk_core  2.669 ns   1.688 ns   1.144 ns   the same, after the kit update
+das_top       clk_core  4.994 ns   3.179 ns   2.203 ns   the top's 4,376 core registers
+das_top       clk_tx    1.620 ns   1.030 ns   0.700 ns   194 transmit registers
+das_top       clk_reg   0.797 ns   0.493 ns   0.322 ns   87 register-port registers
+das_group     clk_core  2.629 ns   1.667 ns   1.136 ns   its 1,681 registers, from its clock pin
+das_group-eco clk_core  2.674 ns   1.696 ns   1.156 ns   the same, after the kit update
 ============= ========= ========== ========== ========== =====================================
 
-The partitions' registers receive ``clk_core`` 0.012 to 0.024 ns (slow) and 0.004 to 0.013 ns
-(fast) before the top's registers, within the budget of 0.05 ns, and the four partition clock pins
-lie within 0.008 ns of each other (``scripts/clock_report.sh``). Sign-off times the top through the
-partitions' views, and a flat analysis of the whole block with every copy's netlist and
-extraction (``scripts/flat_timing.sh``) passes in both modes, with setup +0.347 ns (slow) and hold
-+0.026 ns (fast).
+The partitions' registers receive ``clk_core`` between 0.009 ns before and 0.006 ns after the
+top's registers (slow) and between 0.003 ns before and 0.005 ns after them (fast), within the
+budget of 0.05 ns, and the four partition clock pins lie within 0.006 ns of each other
+(``scripts/clock_report.sh``). Sign-off times the top through the partitions' views, and a flat
+analysis of the whole block with every copy's netlist and extraction (``scripts/flat_timing.sh``)
+passes in both modes, with setup +0.266 ns (slow) and hold +0.040 ns (fast). On the kit-update
+build the same analysis misses setup by up to 0.118 ns at the slow corner from the ports
+``echo0_valid`` to ``echo3_valid`` into each copy's ``echo_ready`` register, where sign-off through
+the views gives +0.196 ns; the cause is not traced (README, Release 1.5).
 
 Power
 =====
 
 Power enters on the VDD and VSS pin shapes of the top's grid. The static IR-drop limit of 3% per rail
 is shared as 1.5% inside each partition and 1.5% in the top. The figures below come from sign-off's
-power and IR checks on release 1.4's run, with the activity of the bench's workload.
+power and IR checks on release 1.5's run, with the activity of the bench's workload.
 
 ==================== ============ ============ ============ ==========================
 Build                Power        IR drop VSS  IR drop VDD  Limit
 ==================== ============ ============ ============ ==========================
-das_top (all levels) 104.08 mW    0.176%       0.174%       1.5% at the top
-das_group            15.57 mW     0.111%       0.112%       1.5% in the partition
-das_group-eco        15.88 mW     0.113%       0.113%       1.5% in the partition
+das_top (all levels) 103.98 mW    0.163%       0.177%       1.5% at the top
+das_group            15.58 mW     0.129%       0.124%       1.5% in the partition
+das_group-eco        15.90 mW     0.134%       0.129%       1.5% in the partition
 ==================== ============ ============ ============ ==========================
 
-The top's power counts each partition copy with its own run's power, and the SRAM macros with
-62.5 mW of it. The kit's SRAM Liberty states the read-data output limit as 6.4e-14 in pF units;
+The top's power counts each partition copy with its own run's power; the SRAM macros took 62.5 mW
+of it in release 1.4's run, a share not read again in release 1.5's. The kit's SRAM Liberty states the read-data output limit as 6.4e-14 in pF units;
 the flow and the views use 0.064 pF.
 
 Known limits
 ============
 
-The limits below are known from release 1.4's sign-off run (``runs/signoff_run_1_4.rst``).
+The limits below are known from release 1.5's sign-off run (``runs/signoff_run_1_5.rst``).
 
-* The frozen block's hold slack is +0.026 ns at the fast corner (the address of the left FIFO's
-  even SRAM bank), under the 0.05 ns margin that its repair aims for. A chip-level analysis with other
+* The frozen block's hold slack is +0.040 ns at the fast corner, under the 0.05 ns margin that
+  its repair aims for. A chip-level analysis with other
   parasitics or a larger hold uncertainty should time these paths again from the views.
 * The views hold the block's timing at the corners of the sign-off run only (slow 1.08 V 125 C,
   typical 1.2 V 25 C, fast 1.32 V -40 C, the SRAM at -55 C).

@@ -420,16 +420,16 @@ therefore gives every clock net that feeds only buffers or inverters twice the m
 (305 nets of the top; ``flow/das_top/clock_trunk.tcl``); global routing then needs 0.5 points
 more of its capacity and shows no overflow.
 
-In the sign-off run of release 1.4 (``runs/signoff_run_1_4.rst``) every clock budget holds at
+In the sign-off run of release 1.5 (``runs/signoff_run_1_5.rst``) every clock budget holds at
 both corners in the frozen and the kit-update builds:
 
 ========================== ======================= =======================
 Figure (slow / fast)       das_top                 das_top-eco
 ========================== ======================= =======================
-top registers spread       0.491 / 0.261 ns        0.493 / 0.269 ns
-partition pins spread      0.006 / 0.008 ns        0.007 / 0.009 ns
-partition offsets, slow    -0.024 to -0.012 ns     -0.004 to +0.013 ns
-partition offsets, fast    -0.013 to -0.004 ns     -0.013 to -0.004 ns
+top registers spread       0.500 / 0.272 ns        0.496 / 0.279 ns
+partition pins spread      0.005 / 0.006 ns        0.006 / 0.006 ns
+partition offsets, slow    -0.009 to +0.006 ns     -0.013 to +0.006 ns
+partition offsets, fast    -0.003 to +0.005 ns     +0.004 to +0.011 ns
 ========================== ======================= =======================
 
 Timing correlation
@@ -516,18 +516,18 @@ die height                           37.8 (south strip) + 1,859.76 + 601.02 (ban
 die                                  3,993.6 x 2,498.58 um (1.60:1), 9.98 mm2
 ==================================== =========================================================
 
-The cell counts measured on release 1.4's sign-off run (``runs/signoff_run_1_4.rst``) are compared
+The cell counts measured on release 1.5's sign-off run (``runs/signoff_run_1_5.rst``) are compared
 with the statement of work's estimates below. Logic cells are the synthesized gates, flip-flops and
 clock gates, buffers and ties aside, which sign-off's size check holds to the planned figure (the
 ceiling column). Placed cells are sign-off's count of the final database, with the clock tree,
-repair, hold and port buffers.
+repair, hold and port buffers and the antenna diodes.
 
 ========================== =============== ============== ============== =========================
 Level                      Estimate        Logic cells    Placed cells   Ceiling
 ========================== =============== ============== ============== =========================
-das_group (one copy)       16,000          19,557         25,410         32,000
-das_top (own cells)        14,000          16,918         29,841         28,000
-all levels                 about 78,000    95,146         131,481        none stated
+das_group (one copy)       16,000          19,557         26,253         32,000
+das_top (own cells)        14,000          16,918         30,375         28,000
+all levels                 about 78,000    95,146         135,387        none stated
 ========================== =============== ============== ============== =========================
 
 Both levels exceed the estimate by about a fifth. Most of the partition is the apodization unit
@@ -558,6 +558,14 @@ Partition signals use Metal1 to Metal5, and the partition grid uses Metal5 and T
 Metal5 straps over the macros' Metal4 supply pins. Top signals use up to TopMetal1, and TopMetal2
 carries power only. The static IR-drop limit of 3% per rail is shared as 1.5% in the partition and
 1.5% at the top.
+
+Antenna ratios are judged in each top's final GDS, with the partitions' and the macros' layouts in
+it, against the technology's limits without a diode (200 for the cumulative metal ratios), a
+driver or a diode protecting a gate only from the metal layer on which it joins the gate's net
+(README, Antenna check of the GDS). Every net across a block's edge has a diode there: each
+partition input at its pin and beside each gate it drives inside the partition, each top gate that
+a partition output drives beside it, and each signal input of a macro at its pin. Each antenna
+repair of the flow aims 10% below the limits.
 
 Scan
 ====

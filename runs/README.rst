@@ -66,6 +66,10 @@ das_group     a9090b0  sign-off      +0.265    0.000     +0.041   0         0   
 das_top       a9090b0  sign-off      +0.337    0.000     +0.026   0         0     568,633       `signoff_run_1_4`_
 das_group-eco a9090b0  sign-off      +0.272    0.000     +0.036   0         0     359,522       `signoff_run_1_4`_
 das_top-eco   a9090b0  sign-off      +0.346    0.000     +0.036   0         0     580,073       `signoff_run_1_4`_
+das_group     4d0b80c  sign-off      +0.243    0.000     +0.042   0         0     356,239       `signoff_run_1_5`_
+das_top       4d0b80c  sign-off      +0.266    0.000     +0.040   0         0     572,206       `signoff_run_1_5`_
+das_group-eco 4d0b80c  sign-off      +0.215    0.000     +0.043   0         0     364,009       `signoff_run_1_5`_
+das_top-eco   4d0b80c  sign-off      +0.196    0.000     +0.043   0         0     583,712       `signoff_run_1_5`_
 ============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
@@ -83,6 +87,10 @@ global route. Commit c791a23 is the top of release 1.0's flow rebuilt, 1424b1b t
 commit 3763c35 and 86220b7 the trial of flow 1.1 (``TOP_FLOW=1.1``), all three in folders of their
 own on the partition of release 1.0.
 
+The antenna check of the final GDS (``scripts/antenna_gds.sh``) is recorded in
+``antenna_check.rst``: release 1.4's layouts, rebuilt from commit e6d73f7 byte for byte, fail it
+(report in ``antenna_release_1_4.txt``), and release 1.5's pass it.
+
 The placement study of the top's side strips and of the ``advance`` net (commit 023f034, placed
 partition views, through the clock tree) is not a row, since its views carry no clock tree and its
 timing is not comparable: see `strip_study`_.
@@ -99,6 +107,7 @@ hold figure is before any repair.
 .. _signoff_run_1_2: signoff_run_1_2.rst
 .. _signoff_run_1_3: signoff_run_1_3.rst
 .. _signoff_run_1_4: signoff_run_1_4.rst
+.. _signoff_run_1_5: signoff_run_1_5.rst
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst
@@ -130,7 +139,8 @@ Pictures
 
 ``das_group_placed.png`` and ``das_top_placed.png`` show the placed partition and top at commit
 d3a4be2, drawn by ``scripts/layout_picture.py`` from a DEF written out of ``3_place.odb``.
-``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of release 1.4's
-sign-off run (commit a9090b0, ``signoff_run_1_4.rst``; the same layout as release 1.3's), drawn by ``scripts/layout_picture.py`` from each level's ``6_final.gds``,
+``das_group_routed.png`` and ``das_top_routed.png`` show the routed levels of release 1.5's
+sign-off run (commit 4d0b80c, ``signoff_run_1_5.rst``), drawn by ``scripts/layout_picture.py``
+from each level's ``6_final.gds``,
 so the top shows the partitions' layout merged (the top with ``HIDE_LAYERS="TopMetal1
 TopMetal2"``, the partition without TopMetal1).

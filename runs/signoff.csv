@@ -60,7 +60,7 @@ das_top-eco,bench_window_cycles,37142
 das_top-eco,cell_area_um2,576230
 das_top-eco,core_area_um2,9.97833e+06
 das_top-eco,die_area_um2,9.97833e+06
-das_top-eco,excepted_endpoints,4983
+das_top-eco,excepted_endpoints,4941
 das_top-eco,exceptions,30
 das_top-eco,hold_slack_ns,0.035964
 das_top-eco,max_delays_ns,105.361

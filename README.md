@@ -8,7 +8,7 @@ channel-group partition (`das_group`) and a top level (`das_top`), with twenty 5
 
 ![Routed top level with the four partitions merged](runs/das_top_routed.png)
 
-The picture shows the routed top level of release 1.4's sign-off run (commit a9090b0) with the
+The picture shows the routed top level of release 1.5's sign-off run (commit 4d0b80c) with the
 partitions' layout merged and without the TopMetal1 and TopMetal2 grid: the band along the north
 edge with its four SRAM macros in one row, and under it the four `das_group` partitions from west
 to east, each with its four echo macros in the south half. The routed partition alone is in
@@ -22,9 +22,9 @@ protocol in [doc/model_check.rst](doc/model_check.rst).
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the figures of release 1.4's
-sign-off run: `make -j3 signoff` from a clean checkout of commit a9090b0 on 2026-12-24
-([record](runs/signoff_run_1_4.rst)). Sign-off figures come from `signoff run` on the
+The targets of the statement of work are listed below against the figures of release 1.5's
+sign-off run: `make -j3 signoff` from a clean checkout of commit 4d0b80c on 2026-12-25
+([record](runs/signoff_run_1_5.rst)). Sign-off figures come from `signoff run` on the
 final layouts (extraction at maximum RC for the slow corner, 5% derates, the setup uncertainty);
 the top reads the partition through its timing views. ECO figures are those of the kit-update ECO
 builds, timed with the updated kit at 1.12 and 0.88 times its raised wire capacitance. Logic
@@ -32,33 +32,70 @@ cell counts, outline and the bench figures do not depend on the layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | +0.265 ns (das_group), +0.337 ns (das_top); ECO +0.272 ns (das_group), +0.346 ns (das_top) | sign-off, [record](runs/signoff_run_1_4.rst) |
-| Hold, fast and slow corners | no negative slack | das_group +0.041 ns (fast), +0.215 ns (slow); das_top +0.026 ns (fast), +0.103 ns (slow); ECO das_group +0.036 ns (fast), +0.223 ns (slow), das_top +0.036 ns (fast), +0.103 ns (slow) | same, [timing note](doc/eco_timing.rst) |
+| Core clock, setup at the slow corner | 115 MHz (8.695 ns), no negative slack | +0.243 ns (das_group), +0.266 ns (das_top); ECO +0.215 ns (das_group), +0.196 ns (das_top) | sign-off, [record](runs/signoff_run_1_5.rst) |
+| Hold, fast and slow corners | no negative slack | das_group +0.042 ns (fast), +0.219 ns (slow); das_top +0.040 ns (fast), +0.107 ns (slow); ECO das_group +0.043 ns (fast), +0.188 ns (slow), das_top +0.043 ns (fast), +0.077 ns (slow) | same, [timing note](doc/eco_timing.rst) |
 | Transmit and register clocks | 150 MHz, 25 MHz | met at every corner | same |
-| Flat timing across the hierarchy | no negative slack, both modes and corners | setup +0.347 ns, hold +0.026 ns, across boundaries +0.188 ns at least; ECO setup +0.344 ns, hold +0.036 ns, across boundaries +0.198 ns at least | `scripts/flat_timing.sh`, same |
-| Clock skew budgets (doc/spec.rst) | 0.52 ns in a level, 0.05 ns at the partition pins and between levels | top 0.491 ns, partition 0.350 ns, pins 0.008 ns, offsets -0.024 to -0.004 ns; ECO top 0.493 ns, pins 0.009 ns, offsets -0.013 to +0.013 ns | `scripts/clock_report.sh`, same |
+| Flat timing across the hierarchy | no negative slack, both modes and corners | setup +0.266 ns, hold +0.040 ns, across boundaries +0.189 ns at least; ECO **setup -0.118 ns (miss)**, at `echoN_valid` into each copy's `echo_ready` register, hold +0.043 ns | `scripts/flat_timing.sh`, same |
+| Clock skew budgets (doc/spec.rst) | 0.52 ns in a level, 0.05 ns at the partition pins and between levels | top 0.500 ns, partition 0.353 ns, pins 0.006 ns, offsets -0.009 to +0.006 ns; ECO top 0.496 ns, pins 0.006 ns, offsets -0.013 to +0.011 ns | `scripts/clock_report.sh`, same |
 | Window time | at most 50,000 cycles at two depths per read | 37,142 cycles | bench `test=workload`, sign-off runs |
 | Left partial to right output | at most 48 cycles, no back-pressure | 42 cycles (45 with a late group) | bench `test=workload`, `test=late` |
 | Transmit bus latency | exactly 2 clk_tx cycles | 2 | bench `test=workload` |
 | Depths per read | 1 to 2, planned 2 | 2 | [first synthesis](runs/README.rst) |
-| Partition cells | about 16,000 (ceiling 32,000) | 19,557 logic cells, 25,410 placed | sign-off size check, [doc/spec.rst](doc/spec.rst) |
-| Top cells | about 14,000 (ceiling 28,000) | 16,918 logic cells, 29,841 placed; 95,146 logic cells at all levels | same |
-| Partition utilization | 52% at placement | 53.00% placed (judged), 55.37% routed (1.78 points of clock tree, 0.23 of hold buffers) | `scripts/check_floorplan.tcl` |
+| Partition cells | about 16,000 (ceiling 32,000) | 19,557 logic cells, 26,253 placed | sign-off size check, [doc/spec.rst](doc/spec.rst) |
+| Top cells | about 14,000 (ceiling 28,000) | 16,918 logic cells, 30,375 placed; 95,146 logic cells at all levels | same |
+| Partition utilization | 52% at placement | 53.00% placed (judged), 55.36% routed (1.78 points of clock tree, 0.23 of hold buffers; the script leaves out the 0.33 points of antenna diodes) | `scripts/check_floorplan.tcl` |
 | Outline | about 1.6:1 | 3,993.6 x 2,498.58 um (1.60:1) | `scripts/check_top.tcl` on the routed top |
 | Channels between partitions | at most 40 um | 38.4 um | same |
 | Scan chains | at most 500 flip-flops | 420 to 421 (partition), 437 to 438 (top core), 194 (clk_tx), 87 (clk_reg); shift simulation passes | `scripts/check_floorplan.tcl`, `scripts/check_top.tcl`, `scripts/scan_flush.sh` |
 | Layers | partition Metal1 to Metal5, grid Metal5 and TopMetal1; top to TopMetal1; TopMetal2 power only | as specified (routing checks passed) | sign-off routing |
-| Static IR drop | 1.5% partition plus 1.5% top | 0.111% on VSS and 0.112% on VDD (das_group); 0.176% on VSS and 0.174% on VDD (das_top) | sign-off ir check |
+| Static IR drop | 1.5% partition plus 1.5% top | 0.129% on VSS and 0.124% on VDD (das_group); 0.163% on VSS and 0.177% on VDD (das_top) | sign-off ir check |
 | DRC and LVS | clean | clean at every build (862 rules at the partition, 590 at the top) | sign-off drc and lvs |
+| Antenna ratios in the GDS | the technology's limits (200 for the cumulative metal ratios) | no gate over a limit in either top's GDS, macros and partitions included, a driver or diode counted from the layer that joins it | `scripts/antenna_gds.sh`, [antenna record](runs/antenna_check.rst) |
 | Coverage | 90% of lines and branches | 100% of lines and branches (das_group); 100% of lines, 99.3% of branches (das_top) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (das_group); 30 of 30, 17 of 20 (das_top) | sign-off mutants |
-| Kit update | no banned cell; every target at the raised capacitance; outline, pins and macros unchanged | no banned cell at either level; both ECO builds meet every sign-off check and own check with outline, pins, ports and macros as frozen; `signoff run --release` passes on both; the flow's wire estimates carry the update's factors at both corners (`make kit_update_check`) | [record](runs/signoff_run_1_4.rst), [timing note](doc/eco_timing.rst) |
+| Kit update | no banned cell; every target at the raised capacitance; outline, pins and macros unchanged | no banned cell at either level; outline, pins, ports and macros as frozen; das_group-eco meets every sign-off and own check, das_top-eco every one but **flat timing (setup -0.118 ns)** and `record` (excepted endpoints, renewed after the run); `signoff run --release` passed on both in release 1.4 and was not run on release 1.5; the flow's wire estimates carry the update's factors at both corners (`make kit_update_check`) | [record](runs/signoff_run_1_5.rst), [timing note](doc/eco_timing.rst) |
 
 ## Status
 
+### Release 1.5
+
+Release 1.5 is what main builds by default: commit 4d0b80c, release 1.4's design with the
+antenna protection of nets across a block's edge (README, Antenna check of the GDS). Release
+1.4's top GDS broke the technology's antenna limit on the chain nets `row_in[25]` (219.3 on
+Metal3) and `row_in[24]` (215.2) of u_group1 to u_group3, to which the top put no diode, and
+inside every copy on the input of one buffer (200.5 on Metal2), where the flow's own check read
+199.99 ([antenna record](runs/antenna_check.rst)). In release 1.5 the partition puts a diode at
+each input pin and beside each gate that the pin drives, both levels put one at each signal input
+of an echo macro, and every antenna repair aims 10% below the limits. `make -j3 signoff` now
+also runs the antenna check on both tops' GDS. From a clean checkout of commit 4d0b80c it gave
+([record](runs/signoff_run_1_5.rst)):
+
+| Build | `signoff run` | Own checks |
+|---|---|---|
+| das_group | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
+| das_top | SIGNOFF PASS, 31 checks, levels and `record` included | flat timing, clock report, scan flush, reset X check, floorplan, antenna check of the GDS: pass |
+| das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
+| das_top-eco | SIGNOFF FAIL on `record` only (excepted endpoints 4,941 against the recorded 4,983, a new layout), 31 passed | flat timing: **FAIL** (setup -0.118 ns); clock report, floorplan with frozen macros, antenna check of the GDS: pass |
+
+By the statement of work release 1.5 is **not signed off**: the make ended with two failed
+steps, both on the kit-update top.
+
+- Sign-off of das_top-eco failed `record` alone, on its count of excepted endpoints (4,941
+  against 4,983 recorded from release 1.4's layout). The count was renewed after the run
+  (`signoff run signoff/das_top.toml -D variant=eco --only exceptions --record`); the build was
+  not signed off again.
+- Flat timing of the ECO builds misses setup by 0.118 ns at the slow corner on the four paths
+  from the ports `echo0_valid` to `echo3_valid` into each copy's `echo_ready` register (-0.101 to
+  -0.118 ns), while sign-off through the views gives the build +0.196 ns. The frozen builds' flat
+  timing passes (+0.266 ns); release 1.4's ECO builds passed it (+0.344 ns). The cause was not
+  traced.
+
+The antenna check of the GDS passes on both tops (0 items), where release 1.4's layouts fail it,
+and every other sign-off check and own check passed.
+
 ### Release 1.4
 
-Release 1.4 is what main builds by default: commit a9090b0, release 1.3's design and flow with
+Release 1.4 is commit a9090b0, release 1.3's design and flow with
 one module per RTL file (`sync_2ff_clear_first` in `rtl/sync_2ff_clear_first.sv`). Its logic is
 release 1.3's: the top's synthesized database is the same file at both commits, and the netlists
 differ only in source-location attributes. `make -j3 signoff` from a clean checkout of commit
@@ -72,12 +109,14 @@ records of `runs/signoff.csv` unchanged ([record](runs/signoff_run_1_4.rst)):
 | das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
 | das_top-eco | SIGNOFF PASS, 32 checks, frozen, levels and `record` included | flat timing, clock report, floorplan with frozen macros: pass |
 
-By the statement of work release 1.4 is **signed off**: one `make signoff` from a clean checkout
+By the statement of work and the checks of its run, release 1.4 was **signed off**: one `make signoff` from a clean checkout
 gave SIGNOFF PASS at every level and every own script passed. The final databases of all four
 builds are byte for byte those of release 1.3's sign-off run, so every figure is release 1.3's.
 `signoff run --release` gave SIGNOFF PASS on both ECO builds of this run (31 and 32 checks), and
 `make handoff` at commit a9090b0 wrote the hand-off views of all four builds from it without
 rebuilding a stage.
+The antenna check of the GDS, which came later, fails on release 1.4's layouts (18 gates, the
+worst at 219.3 against 200; [antenna record](runs/antenna_check.rst)); release 1.5 mends them.
 
 ### Release 1.3
 
@@ -193,12 +232,12 @@ that a report or a test gave:
 
 ### What main builds
 
-Main builds release 1.4 by default (`TOP_FLOW=1.1`, `TOP_CLOCK_TRIM=1`). The make variable
+Main builds release 1.5 by default (`TOP_FLOW=1.1`, `TOP_CLOCK_TRIM=1`). The make variable
 `TOP_FLOW` (Makefile) selects the flow:
 
 | `TOP_FLOW` | Flow | Sign-off run |
 |---|---|---|
-| 1.1 (default) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | `runs/signoff_run_1_4.rst` (with `TOP_CLOCK_TRIM=1`); on earlier RTL `runs/signoff_run_1_3.rst`, `runs/signoff_run_1_2.rst` and `runs/signoff_run_1_1.rst` (with `TOP_CLOCK_TRIM=0`) |
+| 1.1 (default) | at the top: repeaters on the 144 side-strip nets (`flow/das_top/strips.tcl`), band buffers for `advance` (`flow/das_top/broadcast.tcl`), setup-only repair at placement (`flow/das_top/placed_repair.tcl`), clock wire estimates for the tree session and a spine root delay sized from the partition's clock report (`flow/das_top/clock_offset.tcl`), Metal5 estimated with its extracted capacitance (`flow/lib/layer_rc.tcl`); in both levels' ECO rounds, parasitics read before the constraints and a plain global route of the rerouted nets (`flow/lib/eco.tcl`) | `runs/signoff_run_1_5.rst` (with `TOP_CLOCK_TRIM=1`); before the antenna diodes `runs/signoff_run_1_4.rst`; on earlier RTL `runs/signoff_run_1_3.rst`, `runs/signoff_run_1_2.rst` and `runs/signoff_run_1_1.rst` (with `TOP_CLOCK_TRIM=0`) |
 | 1.0 | release 1.0, as built from commit af47011 | run of record, `runs/signoff_run.rst` |
 
 `TOP_CLOCK_TRIM=1`, the default with flow 1.1, adds to it: each partition's insertion delay
@@ -236,7 +275,7 @@ Open points:
   `runs/signoff.csv` are renewed at maximum and minimum RC on release 1.1's ECO builds
   (`runs/signoff_run_1_1.rst`) and on release 1.2's; the ECO figures of the release 1.0 and 1.1
   tables are at nominal RC.
-- The partition rounds have no closing round; both ended clean in release 1.4.
+- The partition rounds have no closing round; both ended clean in release 1.5.
 - The ECO rounds' log line for the Metal5 estimate gives the value in F/m under a `pF/um` label
   (`flow/lib/eco.tcl`). The value is right; the label was left, since the file is a stage input of
   every ECO round.
@@ -263,6 +302,13 @@ Open points:
   capture of at least 1,024), the left FIFO's window gate on `exch_in_ready` (the FIFO is never
   near full outside a window) and the left FIFO's pointer clear stuck at 0 (the stale words drain
   one a cycle, at most 1,024, before the next window opens).
+- `scripts/check_floorplan.tcl` leaves the antenna diodes out of the routed utilization, since
+  their cell kind is `CORE_ANTENNACELL`, and reports their share as 0.00 points; in release 1.5's
+  partition they take 0.33 points. The placed figure, which is judged, has no diodes.
+- The partition's diodes at its `echo_data` inputs can stand far from the pins and gates they
+  protect, since the hold buffers fill the south edge: up to 77 um when the diode step was tried
+  on release 1.4's clock-tree database (not measured on release 1.5's). The GDS check passes
+  release 1.5's.
 - The kit's Liberty for the SRAM macro gives the read-data output limit as 6.4e-14 in pF units.
   The flow uses a copy with 0.064 pF (`build/platform/lib`, made by the Makefile).
 
