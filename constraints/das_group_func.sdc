@@ -43,16 +43,21 @@ set outside [at_mean_arrival clk_core]
 # ----------------------------------------------------------------------------
 # Echo stream, south edge
 # ----------------------------------------------------------------------------
-# The top wires these ports straight to its own echo pins a few microns away
-# and registers nothing on the way, so the partition keeps the top's budget of
-# 3.3 ns. The words are registered at the partition edge.
+# The top wires these ports to its own echo pins a few microns away and
+# registers nothing on the way. Its port budget is 3.3 ns from its own mean
+# register. On the way to and from the partition pin the top adds its input or
+# output buffer (with a hold buffer where it needs one) and the on-chip
+# variation of its clock tree, which the partition does not see: 0.56 ns at
+# the slow corner on echo_valid in release 1.5's kit-update build (flat timing
+# against the partition alone). The partition keeps 4.0 ns, the top's 3.3 ns
+# and 0.7 ns for that share. The words are registered at the partition edge.
 
 set echo_inputs  [get_ports {echo_data[*] echo_valid}]
 set echo_outputs [get_ports echo_ready]
 
-set_input_delay  {*}$outside -max 3.300 $echo_inputs
+set_input_delay  {*}$outside -max 4.000 $echo_inputs
 set_input_delay  {*}$outside -min 0.000 $echo_inputs
-set_output_delay {*}$outside -max 3.300 $echo_outputs
+set_output_delay {*}$outside -max 4.000 $echo_outputs
 set_output_delay {*}$outside -min 0.000 $echo_outputs
 
 # ----------------------------------------------------------------------------

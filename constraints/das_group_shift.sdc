@@ -54,13 +54,13 @@ set echo_outputs  [get_ports echo_ready]
 set north_outputs [get_ports capture_done]
 set east_outputs  [get_ports {row_out[*] drain_out[*]}]
 
-set_input_delay  {*}$outside -max 3.300 $echo_inputs
+set_input_delay  {*}$outside -max 4.000 $echo_inputs
 set_input_delay  {*}$outside -min 0.000 $echo_inputs
 set_input_delay  {*}$outside -max 5.000 $north_inputs
 set_input_delay  {*}$outside -min 0.300 $north_inputs
 set_input_delay  {*}$outside -max 1.700 $west_inputs
 set_input_delay  {*}$outside -min 0.150 $west_inputs
-set_output_delay {*}$outside -max 3.300 $echo_outputs
+set_output_delay {*}$outside -max 4.000 $echo_outputs
 set_output_delay {*}$outside -min 0.000 $echo_outputs
 set_output_delay {*}$outside -max 5.000 $north_outputs
 set_output_delay {*}$outside -min 0.000 $north_outputs

@@ -51,8 +51,8 @@ load_ff   = 25
 
 [[timing.port]]
 name      = "echo*"
-input_ns  = [0.0, 3.3]
-output_ns = [0.0, 3.3]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 25
 
