@@ -17,7 +17,7 @@ KIT_UPDATE_LIBERTY_fast := $(KIT_UPDATE)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 KIT_UPDATE_DONT_USE     := $(KIT_DONT_USE) $(KIT_UPDATE_BANNED)
 
 ECO_SWAP_INPUTS   := flow/eco/swap_banned.tcl flow/eco/swap_route.tcl flow/eco/kit_update.py \
-                     flow/eco/kit_update.mk flow/lib/antenna.tcl
+                     flow/eco/kit_update.mk flow/lib/antenna.tcl flow/das_group/swap_capacity.tcl
 ECO_PROOF_INPUTS  := flow/eco/swap_banned.tcl flow/eco/equiv.tcl flow/eco/equiv.ys
 ECO_REPAIR_INPUTS := flow/lib/eco.tcl flow/lib/layer_rc.tcl flow/lib/antenna.tcl
 ECO_SWAP_CHECK    := $(MAKE) --no-print-directory swap_check
@@ -88,7 +88,7 @@ $(ECO_GROUP_SWAP): | $(GROUP_RESULTS)/6_final.odb $(KIT_UPDATE_STAMP) $(MEMORY_L
 	cp $(GROUP_RESULTS)/6_final.sdc $(ECO_GROUP_RESULTS)/5_route.sdc
 	SECONDS=0; SWAP_INPUT=$(ECO_GROUP_RESULTS)/6_final_frozen.odb SWAP_OUTPUT=$(ECO_GROUP_RESULTS)/5_route_swapped.odb \
 	  SWAP_OUTPUT_DIR=$(ECO_GROUP_REPORTS)/eco SWAP_LIBERTY="$(KIT_UPDATE_LIBERTY_slow)" \
-	  SWAP_ROUTING_TCL="flow/lib/fastroute.tcl flow/das_group/route.tcl" \
+	  SWAP_ROUTING_TCL="flow/lib/fastroute.tcl flow/das_group/route.tcl flow/das_group/swap_capacity.tcl" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 PLATFORM_DIR=$(KIT_UPDATE) PROJECT_ROOT=$(CURDIR) \
 	  $(OPENROAD) flow/eco/swap_route.tcl > $(ECO_GROUP)/swap.log 2>&1 \
 	  || { tail -30 $(ECO_GROUP)/swap.log; exit 1; }; echo "swap and reroute $$SECONDS s" >> $(ECO_GROUP_TIMES)
