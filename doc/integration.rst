@@ -38,6 +38,11 @@ Each Liberty view is written in its own session with one corner loaded. The slow
 read the ECO round's extraction at that corner (maximum and minimum RC), and the typical view reads
 the flow's final extraction. The clock trees are propagated when the views are written, so the
 arcs from the clock pins include the block's insertion delay listed under Clock insertion delay.
+The views carry the 5% on-chip variation as follows. OpenROAD's ``write_timing_model`` leaves
+``set_timing_derate`` out, so ``flow/lib/abstract.tcl`` adds to each input pin's setup and hold
+constraint the derate of its worst path inside the block (the difference between the pin's worst
+register slack without and with the derates). The arcs from the clock pins are written without
+the derates, so the chip's own derates apply to them as to any cell.
 
 Clocks and resets
 =================
@@ -110,7 +115,10 @@ reg_*                        clk_reg       18 ns
 ============================ ============= ====================================================
 
 The timing views come from the routed databases of release 1.5's sign-off run
-(``runs/signoff_run_1_5.rst``), one corner per session.
+(``runs/signoff_run_1_5.rst``), one corner per session. Release 1.5's views were written before
+the derate correction described above, so their input setup and hold constraints are short of the
+derate inside the block (up to 0.31 ns in the kit-update partition's slow view). Views written by
+main carry it; main has not had a release run yet (README, Status).
 
 Clock insertion delay
 ---------------------
@@ -137,7 +145,11 @@ analysis of the whole block with every copy's netlist and extraction (``scripts/
 passes in both modes, with setup +0.266 ns (slow) and hold +0.040 ns (fast). On the kit-update
 build the same analysis misses setup by up to 0.118 ns at the slow corner from the ports
 ``echo0_valid`` to ``echo3_valid`` into each copy's ``echo_ready`` register, where sign-off through
-the views gives +0.196 ns; the cause is not traced (README, Release 1.5).
+the views gives +0.196 ns. The kit-update swap's reroute laid neighbours along three 0.7 mm nets of
+that path, and the partition's views (without the derates at their inputs) and its echo budget
+(3.3 ns, without the top's buffers and clock-tree variation) hid it from the rounds and from
+sign-off (``runs/flat_timing_trace_1_5.rst``). Main mends both: the views carry the derates and
+the partition's echo budget is 4.0 ns.
 
 Power
 =====

@@ -70,6 +70,10 @@ das_group     4d0b80c  sign-off      +0.243    0.000     +0.042   0         0   
 das_top       4d0b80c  sign-off      +0.266    0.000     +0.040   0         0     572,206       `signoff_run_1_5`_
 das_group-eco 4d0b80c  sign-off      +0.215    0.000     +0.043   0         0     364,009       `signoff_run_1_5`_
 das_top-eco   4d0b80c  sign-off      +0.196    0.000     +0.043   0         0     583,712       `signoff_run_1_5`_
+das_group     63d7159  sign-off      +0.201    0.000     +0.042   0         0     356,400       `mend_trial`_
+das_top       63d7159  sign-off      +0.398    0.000     +0.021   0         0     570,560       `mend_trial`_
+das_group-eco 5f5d266  sign-off      +0.202    0.000     +0.047   0         0     364,230       `mend_trial`_
+das_top-eco   5f5d266  sign-off      +0.534    0.000     +0.041   0         0     582,170       `mend_trial`_
 ============= ======== ============= ========= ========= ======== ========= ===== ============= ==================
 
 From the clock tree on, hold is at the fast corner with the tree built. Final rows read the flow's
@@ -91,6 +95,11 @@ The antenna check of the final GDS (``scripts/antenna_gds.sh``) is recorded in
 ``antenna_check.rst``: release 1.4's layouts, rebuilt from commit e6d73f7 byte for byte, fail it
 (report in ``antenna_release_1_4.txt``), and release 1.5's pass it.
 
+``flat_timing_trace_1_5.rst`` traces release 1.5's kit-update flat-timing miss to its cause, and
+``mend_trial_1_5.rst`` records the trial build of the mend (commits 63d7159 and 5f5d266), whose
+kit-update partition and top were built from the frozen databases of a clean-checkout run in a
+second folder.
+
 The placement study of the top's side strips and of the ``advance`` net (commit 023f034, placed
 partition views, through the clock tree) is not a row, since its views carry no clock tree and its
 timing is not comparable: see `strip_study`_.
@@ -108,6 +117,7 @@ hold figure is before any repair.
 .. _signoff_run_1_3: signoff_run_1_3.rst
 .. _signoff_run_1_4: signoff_run_1_4.rst
 .. _signoff_run_1_5: signoff_run_1_5.rst
+.. _mend_trial: mend_trial_1_5.rst
 .. _group_outline: group_outline.rst
 .. _top_placement: top_placement.rst
 .. _group_route: group_route_trial.rst

@@ -41,7 +41,7 @@ das_top,bench_window_cycles,37142
 das_top,cell_area_um2,564881
 das_top,core_area_um2,9.97833e+06
 das_top,die_area_um2,9.97833e+06
-das_top,excepted_endpoints,4923
+das_top,excepted_endpoints,4925
 das_top,exceptions,30
 das_top,hold_slack_ns,0.023294
 das_top,max_delays_ns,105.361
@@ -60,13 +60,13 @@ das_top-eco,bench_window_cycles,37142
 das_top-eco,cell_area_um2,576230
 das_top-eco,core_area_um2,9.97833e+06
 das_top-eco,die_area_um2,9.97833e+06
-das_top-eco,excepted_endpoints,4941
+das_top-eco,excepted_endpoints,4961
 das_top-eco,exceptions,30
-das_top-eco,hold_slack_ns,0.035964
+das_top-eco,hold_slack_ns,0.04057
 das_top-eco,max_delays_ns,105.361
 das_top-eco,period_ns,8.695
 das_top-eco,power_mw,106.007
-das_top-eco,setup_slack_ns,0.186936
+das_top-eco,setup_slack_ns,0.533565
 das_top-eco,synth_cells,19055
 das_top-eco,timed_endpoints,26567
 das_top-eco,window_cycles_at_two_depths,37142

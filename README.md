@@ -57,170 +57,55 @@ cell counts, outline and the bench figures do not depend on the layout.
 
 ## Status
 
-### Release 1.5
+### Main
 
-Release 1.5 is what main builds by default: commit 4d0b80c, release 1.4's design with the
-antenna protection of nets across a block's edge (README, Antenna check of the GDS). Release
-1.4's top GDS broke the technology's antenna limit on the chain nets `row_in[25]` (219.3 on
-Metal3) and `row_in[24]` (215.2) of u_group1 to u_group3, to which the top put no diode, and
-inside every copy on the input of one buffer (200.5 on Metal2), where the flow's own check read
-199.99 ([antenna record](runs/antenna_check.rst)). In release 1.5 the partition puts a diode at
-each input pin and beside each gate that the pin drives, both levels put one at each signal input
-of an echo macro, and every antenna repair aims 10% below the limits. `make -j3 signoff` now
-also runs the antenna check on both tops' GDS. From a clean checkout of commit 4d0b80c it gave
-([record](runs/signoff_run_1_5.rst)):
+Main is release 1.5 with the mend of its kit-update flat-timing miss (commits 63d7159 and
+5f5d266), and it has not had a release run yet. Release 1.5's kit-update builds missed setup in
+flat timing by 0.118 ns from `echo0_valid` to `echo3_valid` into each copy's `echo_ready`
+register, where sign-off through the partition's views gave +0.196 ns. The trace is in
+[runs/flat_timing_trace_1_5.rst](runs/flat_timing_trace_1_5.rst): the kit-update swap's reroute
+laid neighbours along three 0.7 mm nets of the path, and two blind spots hid it from the rounds
+and from sign-off.
 
-| Build | `signoff run` | Own checks |
-|---|---|---|
-| das_group | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
-| das_top | SIGNOFF PASS, 31 checks, levels and `record` included | flat timing, clock report, scan flush, reset X check, floorplan, antenna check of the GDS: pass |
-| das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
-| das_top-eco | SIGNOFF FAIL on `record` only (excepted endpoints 4,941 against the recorded 4,983, a new layout), 31 passed | flat timing: **FAIL** (setup -0.118 ns); clock report, floorplan with frozen macros, antenna check of the GDS: pass |
+- The partition's timing views had no on-chip variation at their inputs: `write_timing_model`
+  ignores `set_timing_derate`, so every input setup and hold constraint was short by the derate
+  of the path inside the partition (0.30 ns on this path). `flow/lib/abstract.tcl` now adds it.
+- The partition's echo budget was the top's 3.3 ns, without the top's buffers and clock-tree
+  variation (0.56 ns on this path). It is 4.0 ns now.
 
-By the statement of work release 1.5 is **not signed off**: the make ended with two failed
-steps, both on the kit-update top.
+The partition's kit-update swap keeps half of the global router's reserve
+(`flow/das_group/swap_capacity.tcl`), since with the full reserve the swap of the mended
+partition stopped on 112 units of overflow.
 
-- Sign-off of das_top-eco failed `record` alone, on its count of excepted endpoints (4,941
-  against 4,983 recorded from release 1.4's layout). The count was renewed after the run
-  (`signoff run signoff/das_top.toml -D variant=eco --only exceptions --record`); the build was
-  not signed off again.
-- Flat timing of the ECO builds misses setup by 0.118 ns at the slow corner on the four paths
-  from the ports `echo0_valid` to `echo3_valid` into each copy's `echo_ready` register (-0.101 to
-  -0.118 ns), while sign-off through the views gives the build +0.196 ns. The frozen builds' flat
-  timing passes (+0.266 ns); release 1.4's ECO builds passed it (+0.344 ns). The cause was not
-  traced.
-
-The antenna check of the GDS passes on both tops (0 items), where release 1.4's layouts fail it,
-and every other sign-off check and own check passed.
-
-### Release 1.4
-
-Release 1.4 is commit a9090b0, release 1.3's design and flow with
-one module per RTL file (`sync_2ff_clear_first` in `rtl/sync_2ff_clear_first.sv`). Its logic is
-release 1.3's: the top's synthesized database is the same file at both commits, and the netlists
-differ only in source-location attributes. `make -j3 signoff` from a clean checkout of commit
-a9090b0 built every level in 2 hours 25 minutes and ended with every step passed, with the
-records of `runs/signoff.csv` unchanged ([record](runs/signoff_run_1_4.rst)):
+A trial of the mend ([runs/mend_trial_1_5.rst](runs/mend_trial_1_5.rst)) built every level:
+the frozen builds by `make -j3 signoff` from a clean checkout of 63d7159, and the kit-update builds
+from those databases at 5f5d266. It is not one clean run, so it is not a release.
 
 | Build | `signoff run` | Own checks |
 |---|---|---|
-| das_group | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
-| das_top | SIGNOFF PASS, 31 checks, levels and `record` included | flat timing, clock report, scan flush, reset X check, floorplan: pass |
-| das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
-| das_top-eco | SIGNOFF PASS, 32 checks, frozen, levels and `record` included | flat timing, clock report, floorplan with frozen macros: pass |
+| das_group | SIGNOFF PASS, 30 checks, setup +0.201 ns, hold +0.042 ns | clock report, scan flush, floorplan: pass |
+| das_top | SIGNOFF FAIL on `record` only (excepted endpoints 4,925 against 4,923, renewed from this build), setup +0.398 ns, hold +0.021 ns | flat timing (setup +0.409 ns, hold +0.009 ns), clock report, scan flush, reset X check, floorplan, clock report, floorplan with frozen macros, antenna check of the GDS (0 items): pass |
+| das_group-eco | SIGNOFF PASS, 31 checks, setup +0.202 ns, hold +0.047 ns | clock report, floorplan with frozen macros: pass |
+| das_top-eco | SIGNOFF FAIL on `record` only (excepted endpoints 4,961 against 4,941, setup +0.534 ns against +0.187 ns, both renewed from this build), 31 passed, hold +0.041 ns | flat timing: pass (setup +0.427 ns, hold +0.041 ns; `echoN_valid` to `echo_ready` +0.555 to +0.566 ns, against -0.118 to -0.101 ns in release 1.5), clock report, floorplan with frozen macros, antenna check of the GDS (0 items): pass |
 
-By the statement of work and the checks of its run, release 1.4 was **signed off**: one `make signoff` from a clean checkout
-gave SIGNOFF PASS at every level and every own script passed. The final databases of all four
-builds are byte for byte those of release 1.3's sign-off run, so every figure is release 1.3's.
-`signoff run --release` gave SIGNOFF PASS on both ECO builds of this run (31 and 32 checks), and
-`make handoff` at commit a9090b0 wrote the hand-off views of all four builds from it without
-rebuilding a stage.
-The antenna check of the GDS, which came later, fails on release 1.4's layouts (18 gates, the
-worst at 219.3 against 200; [antenna record](runs/antenna_check.rst)); release 1.5 mends them.
+Release 1.5 is still the last release run. The statement of work's sign-off needs one
+`make -j3 signoff` from a clean checkout of main that passes every step; it has not been made.
 
-### Release 1.3
+### Earlier releases
 
-Release 1.3 is release 1.2's flow on mended RTL, constraints and estimates (commit efa8aba), with
-a closing round after the frozen top's ECO round (commit 92ad7de). The register handshake lowers
-its request as `reg_ack` rises, so a core reset can no longer make the core serve an acknowledged
-access again or hand its acknowledge to the next request. The core reset clears only the first
-stage of the acknowledge synchronizer, so its assertion reaches `clk_reg` state through the second
-stage. The left credit is cleared with the left FIFO outside windows, so words taken in a window's
-tail and never injected no longer hang or shift the next window. Metal5's fitted estimates carry
-the kit update's 10%, and the ECO rounds scale them by corner only once. A top's ECO round that
-ends with a pin over a limit or a negative slack is followed by a closing round. `make -j3
-signoff` at commit 92ad7de, in the folder of a clean-checkout make of efa8aba and after two
-excepted-endpoint renewals, gave SIGNOFF PASS at all four builds with every own check passing
-([record](runs/signoff_run_1_3.rst)). To rebuild release 1.3, check out bbe3064, which holds its
-records.
+| Release | Commit | Verdict of its `make -j3 signoff` | Record |
+|---|---|---|---|
+| 1.5 | 4d0b80c | not signed off: flat timing of the kit-update builds misses setup by 0.118 ns, and das_top-eco failed `record` (excepted endpoints 4,941 against 4,983, renewed after the run); the antenna check of both tops' GDS passes | [signoff_run_1_5](runs/signoff_run_1_5.rst), [trace](runs/flat_timing_trace_1_5.rst) |
+| 1.4 | a9090b0 | signed off: SIGNOFF PASS at all four builds and every own check, `--release` passed on both kit-update builds; its GDS fails the later antenna check (18 gates, worst 219.3) | [signoff_run_1_4](runs/signoff_run_1_4.rst), [antenna](runs/antenna_check.rst) |
+| 1.3 | 92ad7de (records at bbe3064) | SIGNOFF PASS at all four builds with every own check, in the folder of a clean-checkout make of efa8aba, after two excepted-endpoint renewals | [signoff_run_1_3](runs/signoff_run_1_3.rst) |
+| 1.2 | 4d6dc1f | das_top-eco failed `record` only; after `--record` SIGNOFF PASS, `--release` passed on both kit-update builds | [signoff_run_1_2](runs/signoff_run_1_2.rst) |
+| 1.1 | 7d7b182 | not signed off: the top's clock report (partition pins 0.060 ns apart, budget 0.05 ns) | [signoff_run_1_1](runs/signoff_run_1_1.rst) |
+| 1.0 | af47011 | not signed off: flat timing and the clock report at the top (partitions' registers 0.42 to 0.54 ns early) | [signoff_run](runs/signoff_run.rst) |
 
-### Release 1.2
+Release 1.4 and 1.5's views were written without the derates at their inputs (above); their
+flat timing, which times every copy's netlist with the derates, is the check of their boundaries.
 
-Release 1.2 is flow 1.1 with `TOP_CLOCK_TRIM=1` on the RTL before release 1.3's mends (commit
-4d6dc1f; check it out to rebuild it). Its flow counts each
-partition's insertion delay at its pin's slew, spaces the top's clock trunk nets and trims the
-partition clock spine in the top's ECO rounds, and, for the kit-update top, a closing round after a
-round that ends with a negative slack. `make -j3 signoff` from a clean checkout of commit d3a7958
-built every level (2 hours 27 minutes) and gave SIGNOFF PASS at das_group, das_top and
-das_group-eco; das_top-eco missed setup by 0.110 ns on one register-port read path that its repair
-round had lengthened. Commit 4d6dc1f adds a closing round after such a round, and `make -j3 signoff` at that commit
-in the same folder rebuilt only that round and the final stage ([record](runs/signoff_run_1_2.rst)):
-
-| Build | `signoff run` | Own checks |
-|---|---|---|
-| das_group | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
-| das_top | SIGNOFF PASS, 31 checks, levels and `record` included | flat timing, clock report, scan flush, reset X check, floorplan: pass |
-| das_group-eco | SIGNOFF PASS, 31 checks; `--release` SIGNOFF PASS | clock report, floorplan with frozen macros: pass |
-| das_top-eco | SIGNOFF FAIL on `record` only (new layout), 31 passed; after `--record`, SIGNOFF PASS; `--release` SIGNOFF PASS, 32 checks, `record` included | flat timing, clock report, floorplan with frozen macros: pass |
-
-The partition's layouts are release 1.1's, byte for byte. Every clock budget now holds at both
-corners in the frozen and the ECO builds (table in doc/spec.rst, Clock trees), and flat timing
-passes in both modes (setup +0.330 ns, hold +0.023 ns; ECO +0.187 ns and +0.036 ns). The statement
-of work counts the design as signed off when one run gives SIGNOFF PASS at every level with every
-own check passing. The second make comes within one check of it: das_top-eco failed only `record`,
-whose row was release 1.1's layout. With the rows of das_top and das_top-eco renewed from these
-layouts (`--record`), sign-off of the same builds gives SIGNOFF PASS, and `--release` passes on
-both ECO builds. A `make -j3 signoff` from a clean checkout of the release commit with the renewed
-records, which would give that verdict in one run, was started at commit ae3c159 and stopped
-after its partition builds, to give the machine to release 1.3. To rebuild release 1.1, check out
-4d6dc1f and set `TOP_CLOCK_TRIM=0`.
-
-### Release 1.1
-
-Release 1.1 is flow 1.1 with `TOP_CLOCK_TRIM=0`, built and judged by one `make -j3 signoff` of
-commit 7d7b182 with `TOP_FLOW=1.1` on the command line ([record](runs/signoff_run_1_1.rst)).
-That run reused the partition builds of a first attempt in the same folder. Repeated on that run's
-databases at `TOP_CLOCK_TRIM=0`, the top's tree stage and ECO round (commit faed4d1) and the
-partition's ECO round (commit 1049ab7) wrote databases byte for byte equal to the run's.
-
-| Build | `signoff run` | Own checks |
-|---|---|---|
-| das_group | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
-| das_top | SIGNOFF FAIL on `record` only (new layout), 30 passed; after `--record`, SIGNOFF PASS | flat timing, scan flush, reset X check, floorplan: pass; clock report: FAIL (partition pins 0.060 ns apart at the slow corner, budget 0.05 ns) |
-| das_group-eco | SIGNOFF PASS, 31 checks | clock report, floorplan with frozen macros: pass |
-| das_top-eco | SIGNOFF FAIL on `record` only (new layout), 31 passed; after `--record`, SIGNOFF PASS | flat timing, floorplan with frozen macros: pass; clock report: FAIL (u_group2 +0.055 ns after the top's registers at the fast corner, budget 0.05 ns) |
-
-| Figure (sign-off) | das_group | das_top | das_group-eco | das_top-eco |
-|---|---|---|---|---|
-| setup slack, slow corner | +0.261 ns | +0.239 ns | +0.291 ns | +0.504 ns |
-| hold slack | +0.041 ns | +0.039 ns | +0.042 ns | +0.013 ns |
-| cell area | 351,810 um2 | 558,429 um2 | 359,410 um2 | 569,820 um2 |
-
-Against release 1.0 the partitions' registers now meet the top's within the 0.05 ns offset budget
-at both corners (-0.024 to +0.040 ns slow, -0.006 to +0.024 ns fast), and flat timing passes
-(setup +0.239 ns, hold +0.039 ns fast). By the statement of work release 1.1 is still **not
-signed off**: the top's clock report fails on the spread of the four partition clock pins, 0.060
-ns at the slow corner against 0.05 ns (0.036 ns in release 1.0), and in the ECO build on u_group2's
-offset, +0.055 ns at the fast corner against 0.05 ns; both are listed in `signoff/pending`.
-Timed at maximum and minimum RC, as sign-off now times the ECO builds (commit 399536b), the ECO
-builds give SIGNOFF PASS with das_group-eco setup +0.265 ns and hold +0.037 ns, das_top-eco setup
-+0.137 ns and hold +0.033 ns, and flat timing passes (setup +0.137 ns, hold +0.033 ns), but the
-ECO build's clock report misses at the slow corner instead (u_group2 +0.065 ns)
-([record](runs/signoff_run_1_1.rst), ECO builds at maximum and minimum RC). The cause of the pin
-spread is traced in [runs/clock_trim_trial.rst](runs/clock_trim_trial.rst), and release 1.2
-closes both misses.
-
-### Release 1.0
-
-Release 1.0 is the kit-update ECO build of both levels from commit af47011. The sign-off run of
-record gave the verdicts below. `signoff run signoff/NAME.toml -D variant=eco --release` on the
-same ECO builds then gave SIGNOFF PASS at das_group-eco (31 checks) and at das_top-eco (32 checks,
-`record` included, once its figures were recorded at commit 8d1dcee).
-
-| Build | `signoff run` | Own checks |
-|---|---|---|
-| das_group (frozen) | SIGNOFF PASS, 30 checks | clock report, scan flush, floorplan placed and routed: pass |
-| das_top (frozen) | SIGNOFF PASS, 31 checks, levels included | scan flush, reset X check, floorplan: pass; flat timing and clock report: FAIL |
-| das_group-eco | SIGNOFF PASS, 31 checks, frozen outline, pins and ports included | clock report, floorplan with frozen macros: pass |
-| das_top-eco | SIGNOFF OPEN, 31 checks passed, `record` open (no row before this first build; recorded after the run) | floorplan with frozen macros: pass; flat timing and clock report: FAIL |
-
-The statement of work counts the design as signed off when one such run gives SIGNOFF PASS at every
-level and the project's own scripts pass. By that rule the design is **not signed off**: two own
-checks fail at the top, both from one cause. The partitions' registers receive `clk_core` 0.42 to
-0.54 ns (slow corner) before the top's registers, against a budget of 0.05 ns, so flat timing,
-which counts the port budgets from the mean of all registers, misses hold by 0.078 ns (slow) and
-0.091 ns (fast) at four left-FIFO input registers fed from `exch_in_data`, the two queues'
-`out_valid` registers and one scan input, where the view-based sign-off passes them. The misses are listed in `signoff/pending`.
+### RTL freeze
 
 RTL freeze is declared at commit 84a8e34. Two changes were made after it, each for a reason
 that a report or a test gave:
@@ -232,7 +117,7 @@ that a report or a test gave:
 
 ### What main builds
 
-Main builds release 1.5 by default (`TOP_FLOW=1.1`, `TOP_CLOCK_TRIM=1`). The make variable
+Main builds with `TOP_FLOW=1.1` and `TOP_CLOCK_TRIM=1` by default. The make variable
 `TOP_FLOW` (Makefile) selects the flow:
 
 | `TOP_FLOW` | Flow | Sign-off run |
