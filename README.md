@@ -170,8 +170,12 @@ Open points:
 - The resizer counts antenna diodes as fanout, and sign-off does not: in release 1.2's kit-update
   top that put a fanout buffer on a 1,335 um net whose 8 loads had four diodes, which the closing
   round then had to repair (`runs/signoff_run_1_2.rst`, Closing round).
-- The frozen top's hold slack is +0.026 ns at the fast corner (release 1.2: +0.023 ns), under the
-  0.05 ns hold repair margin, and flat timing gives the same figure.
+- In the trial of the mend the frozen top's hold slack is +0.021 ns at the fast corner in sign-off
+  and +0.009 ns in flat timing (into `u_exchange.u_beam_queue.out_valid`), under the 0.05 ns hold
+  repair margin; release 1.5's were +0.040 ns.
+- The partition's echo output budget (`echo_ready`) is 4.0 ns like its inputs, for the same
+  reason; its paths had 1.3 ns or more in release 1.5's flat timing, so no output path was seen to
+  need it.
 - The clock report's flat session read the flow's `6_final.v`, which has no antenna diodes, and
   put u_group3's registers 0.085 ns early; it now reads sign-off's netlists. The ECO round read
   its constraints before its parasitics, so its port paths were off by 0.130 ns against sign-off;
